@@ -1,13 +1,14 @@
 # ROUTED NETLIST EQUIVALENCE
 # The routed netlist is proved against a reference written from the RTL without scan_out,
 # because the RTL ties scan_out low and the netlist drives it from the chain ends.
-# Both take scan_en and test_mode at 0. The router's netlist holds no fill or decap cells.
+# Both take scan_en and test_mode at 0, and an x of the RTL matches nothing extra (golden_x: free).
+# The router's netlist holds no fill or decap cells.
 FINAL_NETLIST = $(EQUIV_DIR)/layout/final.v
 FINAL_EQUIV_DIR = $(EQUIV_DIR)/final_equiv
 FINAL_REFERENCE = $(FINAL_EQUIV_DIR)/reference.v
 DAMAGED_REGISTER = gen_pipe[0].u_pipe.u_gather.drain_request[0]
 
-$(FINAL_REFERENCE): $(RTL_FILES) $(SYNTH_DIR)/num_pipes.txt
+$(FINAL_REFERENCE): $(call stamps,$(RTL_FILES)) $(SYNTH_DIR)/num_pipes.txt $(SYNTH_DIR)/rtl_files.txt
 	mkdir -p $(FINAL_EQUIV_DIR)
 	$(PIN) gatesyn ref --top sbr_top -G NUM_PIPES=$(NUM_PIPES) $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --remove-port scan_out --findings $(FINAL_EQUIV_DIR)/reference_findings.txt -o $@ $(RTL_FILES) \
@@ -42,7 +43,7 @@ final_equiv_job = printf '%s\n' \
   "verilog_design2_top: sbr_top" \
   "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]" \
   "mode: replace" \
-  "golden_x: dont_care" \
+  "golden_x: free" \
   "coarse_cells: true" \
   "clock: [clk_core, hclk]" \
   "control_rule: off" \

@@ -19,12 +19,14 @@ SYNTH_DIR = $(BUILD)/sbr/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 SYNTH_SDC = $(SYNTH_DIR)/synth.sdc
 
-# The pipeline count is kept in a file so that changing it rebuilds the netlist.
+# The pipeline count and the file list are kept in files so that changing either rebuilds the netlist.
 $(SYNTH_DIR)/num_pipes.txt: FORCE
-	mkdir -p $(SYNTH_DIR)
-	echo $(NUM_PIPES) | cmp -s - $@ || echo $(NUM_PIPES) > $@
+	+$(call refresh,echo $(NUM_PIPES),$@)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SYNTH_DIR)/num_pipes.txt
+$(SYNTH_DIR)/rtl_files.txt: FORCE
+	+$(call refresh,echo $(RTL_FILES),$@)
+
+$(SYNTH_NETLIST): $(call stamps,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)) $(SYNTH_DIR)/num_pipes.txt $(SYNTH_DIR)/rtl_files.txt
 	mkdir -p $(SYNTH_DIR)
 	$(PIN) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	  $(NUM_PIPES) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -50,12 +52,13 @@ SIM = poppy sim
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with the netlists one level below.
-# The drain reads past the end of its 30-entry column tables, which the
-# reference holds as x, so an x of the RTL is allowed to match either value.
+# An x of the RTL matches nothing extra (golden_x: free), so a value that the RTL
+# leaves undefined and the netlist fixes shows as a difference.
 EQUIV_DIR = $(BUILD)/sbr
 EQUIV_JOB = $(EQUIV_DIR)/equiv.yaml
 
-$(EQUIV_JOB): $(SYNTH_NETLIST)
+# The job is written on every run, so it always holds the settings of the command line.
+$(EQUIV_JOB): $(SYNTH_NETLIST) FORCE
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['synth/reference.v', 'synth/reference.v.boxes']" \
@@ -64,7 +67,7 @@ $(EQUIV_JOB): $(SYNTH_NETLIST)
 	  "verilog_design2_top: sbr_top" \
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]" \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
+	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [clk_core, hclk]" \
 	  "control_rule: off" \
