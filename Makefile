@@ -1,3 +1,4 @@
+include scripts/stamps.mk
 include tools/tools.mk
 
 # LAYOUT
@@ -17,42 +18,42 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(LAYOUT_DIR)/floorplan.odb: flow/floorplan.tcl $(FLOW_SHARED) $(SYNTH_NETLIST) $(FUNC_SDC)
+$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(call stamps,flow/floorplan.tcl $(FLOW_SHARED) $(FUNC_SDC))
 	$(call run_stage,floorplan)
 
-$(LAYOUT_DIR)/scan.odb: flow/scan.tcl $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/floorplan.odb $(call stamps,flow/scan.tcl)
 	$(call run_stage,scan)
 
-$(LAYOUT_DIR)/pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/scan.odb
+$(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/scan.odb $(call stamps,flow/pdn.tcl)
 	$(call run_stage,pdn)
 
-$(LAYOUT_DIR)/placed.odb: flow/place.tcl $(LAYOUT_DIR)/pdn.odb
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/pdn.odb $(call stamps,flow/place.tcl)
 	$(call run_stage,place)
 	cat $(REPORT_DIR)/place_timing.rpt $(REPORT_DIR)/place_density.rpt
 
-$(REPORT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/placed.odb
+$(REPORT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb $(call stamps,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE=placed $(LAYOUT_ENV) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-$(LAYOUT_DIR)/stitched.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/placed.odb
+$(LAYOUT_DIR)/stitched.odb: $(LAYOUT_DIR)/placed.odb $(call stamps,flow/scan_stitch.tcl)
 	$(call run_stage,scan_stitch)
 	cat $(REPORT_DIR)/scan_chains.txt
 
-$(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_DIR)/stitched.odb $(SHIFT_SDC)
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/stitched.odb $(call stamps,flow/cts.tcl $(SHIFT_SDC))
 	$(call run_stage,cts)
 	cat $(REPORT_DIR)/cts_timing.rpt $(REPORT_DIR)/cts_insertion.rpt
 
-$(LAYOUT_DIR)/routed.odb: flow/route.tcl $(LAYOUT_DIR)/cts.odb
+$(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(call stamps,flow/route.tcl)
 	$(call run_stage,route)
 	cat $(REPORT_DIR)/route_timing.rpt $(REPORT_DIR)/route_insertion.rpt
 
-$(REPORT_DIR)/routed.png: flow/picture.tcl $(LAYOUT_DIR)/routed.odb
+$(REPORT_DIR)/routed.png: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE=routed $(LAYOUT_ENV) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-$(LAYOUT_DIR)/final.odb: flow/final.tcl $(LAYOUT_DIR)/routed.odb
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/final.tcl)
 	$(call run_stage,final)
 
 # The GDS merge reads its file list from final_stream.txt, which the final stage writes.
-$(LAYOUT_DIR)/final.gds: flow/gds.py $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamps,flow/gds.py)
 	klayout -zz -r flow/gds.py -rd stream=$(LAYOUT_DIR)/final_stream.txt -rd out=$@ \
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
@@ -99,7 +100,7 @@ signoff_only = $(SIGNOFF) --only $(1) --out $(BUILD)/signoff/$(2) > $(BUILD)/sig
 
 bench:
 	mkdir -p $(BUILD)/signoff
-	$(call signoff_only,lock$(comma)design$(comma)bench$(comma)mutants,bench)
+	$(call signoff_only,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,bench)
 
 # The routed layout against its constraints, macros, supplies, wiring and slack.
 route-checks: $(LAYOUT_DIR)/final.odb

@@ -112,7 +112,7 @@ targets-fails:
 CHECK_NETLIST = $(if $(filter final,$(CHECK_STAGE)),$(LAYOUT_DIR)/final.v,$(CHECK_DIR)/$(CHECK_STAGE).v)
 STAGE_NETLIST = $(filter $(CHECK_DIR)/%,$(CHECK_NETLIST))
 
-$(CHECK_DIR)/%.v: $(LAYOUT_DIR)/%.def scripts/write_netlist.tcl
+$(CHECK_DIR)/%.v: $(LAYOUT_DIR)/%.def $(call stamps,scripts/write_netlist.tcl)
 	mkdir -p $(CHECK_DIR)
 	DEF=$< NETLIST_OUT=$@ LAYOUT_DIR=$(LAYOUT_DIR) $(CHECK_PIN) $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -n 5 $@.log; exit 2; }
