@@ -745,6 +745,138 @@ stages have sampled the real line. The request synchronizer into clk_core has
 no reset. After a core reset it still shows the live request, and
 ``core_alive`` rises only once it has seen the request low.
 
+Clock gating
+------------
+
+Every register bank that shares a load condition and holds 8 bits or more has
+its own clock gate. The gate is the kit's latch-based gate with a test enable
+(``sg13g2_slgcp_1``), instantiated through the ``sbr_clock_gate`` wrapper in
+the unit that owns the bank, as ``u_gate_<bank>`` driving ``<bank>_clk``.
+Inside the gated block the registers load without a hold multiplexer. Where a
+bank has several write conditions, the gate opens on any of them and the data
+selection stays in front of the registers. Every gate has its test enable
+(SCE) on ``scan_en``.
+
+We gate by the load condition that the RTL already has, so the function at
+each clock edge does not change. Synthesis was tried with its own gate
+inference first, and it gated only 131 of about 15,600 registers, because it
+takes no enable behind the clock generator's gates. The gates are therefore
+written out in the RTL.
+
+Bank size
+~~~~~~~~~
+
+A gate is 30.8 um2 against 18.1 um2 for the 2:1 multiplexer that holds one
+bit, so a gate pays for itself in area from two bits. Each gate is also a sink
+of the trunk and the root of a leaf tree that the balancing must match. We take
+8 bits as the smallest bank, which is one leaf buffer's worth of sinks under the
+library's fanout limit of 8. Smaller banks keep their multiplexer.
+
+The row-group buffers of the gather are written one nibble at a time, each
+nibble and its mask bit under a write condition of their own. They are gated
+by column word instead: one gate for each (buffer, column) word of 32 data bits
+and 8 mask bits, opened when the buffer is claimed or either lane writes that
+column. The nibble conditions stay inside the gated block. That gives 120
+gates of 40 bits for each pipeline in place of 960 gates of 5 bits.
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+The three gates of ``u_clkgen`` stay at the root of the ratio clocks. The bank
+gates stand one level below the designed trunk. The placer puts each gate at
+its bank, and the trunk feeds it directly, in the place of a tile tap. The
+ungated registers of each tile keep their tap. The tree builder makes the leaf
+level below every bank gate and every tap, and the pad buffers of the balancing
+step bring the leaves of gates and taps to the same insertion target (2.4 ns at
+the slow corner). A gate and a tap buffer are one stage each, so a gated and an
+ungated register see trees of the same depth.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's latch follows the enable while its clock pin is low and closes at
+the rising edge, so the enable must settle before the edge at the gate. That
+edge arrives earlier than at the bank's registers by the leaf tree below the
+gate (about 0.2 ns, estimate), and the gate needs its own setup. An enable
+launched in the same domain therefore has one period, less that offset, less
+the gate's setup and the uncertainty. Static timing checks it through the
+cell's setup and hold arcs to CLK, with no constraint of our own. Hold at the
+gate is easy, because the launching register's clock arrives after the gate's.
+
+An enable made in clk_core for a gate in clk_half or clk_quarter is a ratio
+crossing like any other. It is timed at one clk_core period and follows the
+phase rule above: it changes only in the clk_core cycle that ends at the
+divided domain's edge, or is held still by protocol. At a coinciding edge the
+divided gate closes its latch on the same clk_core edge that launches the new
+enable, so the old value is the one taken, exactly as a register would sample
+it.
+
+Shift, capture and reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` is 1 and holds every gate open, so every flop shifts
+on every clock. In capture ``scan_en`` is 0 and the functional enables act.
+
+The gate's latch has no reset. It follows its enable in every low phase of its
+clock, so it holds a defined value from the first low phase after power-up.
+Registers with an asynchronous reset clear whatever the gate does. In the
+first cycle after a reset ends, the enables are made from reset values, so each
+bank loads or holds exactly as it would without its gate.
+
+What stays ungated
+~~~~~~~~~~~~~~~~~~
+
+The table lists what keeps its clock, by unit, with bits per pipeline for the
+pipeline units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Registers
+     - Reason
+   * - clock generator
+     - ``phase_count``, ``quarter_phase``, ``can_phase``, reset synchronizer
+     - load every cycle, synchronizer
+   * - ingest
+     - ``fill``, ``dec_ready``, ``fetch_req`` (4 bits); ``state``,
+       ``half``, ``read_sampled``, ``long_seen``, the two ``squash`` bits
+       (8 bits)
+     - load every cycle; banks under 8 bits
+   * - rate match
+     - ``params_ready`` (1 bit); ``phase``, ``busy`` (5 bits)
+     - loads every cycle; bank under 8 bits
+   * - address
+     - none
+     -
+   * - gather
+     - ``ack_sampled`` (4 bits)
+     - bank under 8 bits
+   * - drain
+     - ``written_toggle``, ``a_wen`` (5 bits)
+     - load every cycle
+   * - spread
+     - ``b_ren``, ``b_addr``, ``read_data``, ``in_flight``, ``reserved``,
+       ``queued`` (157 bits); ``half``, ``read_toggle``, ``sending``,
+       ``primed``, ``can_valid`` (6 bits)
+     - load every cycle; banks under 8 bits
+   * - context unit
+     - macro controls, pipeline stages and the 192-bit read capture (209
+       bits)
+     - load every cycle
+   * - AHB block
+     - ``state``, ``ahb_hreadyout``, ``ahb_hresp``, ``request``,
+       ``settle_count`` (8 bits); ``core_alive``, ``busy``, ``withdrawn``,
+       ``acknowledge`` (4 bits); the three synchronizers (8 bits)
+     - banks under 8 bits; synchronizers
+
+At two pipelines this gives 377 gates over 14,984 of the 15,042 registers that
+have a load condition, or 99.6%. The gating check counts gates and gated and
+ungated flops by unit and clock domain from the synthesized and the routed
+netlists, and fails below a gated share of 98% of the flops that have a load
+condition.
+
 Resets
 ======
 
