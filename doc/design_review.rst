@@ -5,7 +5,9 @@ Longboat-SBR design review
 The plan was reviewed against the requirements before design work started.
 The review worked concrete cases through the plan and its budgets and reported
 only faults that it could show with a failing case. Rows R1 to R8 and m1 to m5
-are its findings. Rows C1 to C4 are cases found later by reading the plan. Each
+are its findings. Rows C1 to C4 are cases found later by reading the plan. Rows G1 to G4 come
+from the same kind of review of the clock-gating plan, made before the gates
+went into the RTL. Each
 held against the plan as first written and is settled in the specification.
 
 A run given by plusargs is a run of the top-level testbench, as listed in the
@@ -194,6 +196,45 @@ covers it yet.
        half full, and the block counts steps from the context and ignores the
        empty step.
      - ``+test=lengths`` with odd S (passing)
+   * - G1 early clock at the bank gates
+     - The clock-gating plan put each bank gate on the trunk and counted only
+       the leaf tree (0.2 ns) between a gate's clock pin and its registers.
+       With the balancing pads below the gate, a gate's clock pin arrives
+       0.6 ns or more before the launching registers' clocks, so an enable
+       from a far register had at least 0.65 ns less than the plan gave.
+     - serious
+     - Each tile's bank gates get a tap of their own and the gate trees are
+       built first, so the pads are above the gates and every gate's clock
+       pin arrives at the flop target less its own gate and leaf delay. The
+       setup arc of every gate's enable pin is a timed endpoint at the slow
+       corner.
+     - Sign-off slack check on the gated layout (clock trees record)
+   * - G2 synchronous context reset behind a gate
+     - ``rst_ctx_n`` is synchronous. A gated bank with a reset value in the
+       context unit would get no edge while its enable is low, and keep its
+       old value past the reset.
+     - minor
+     - None needed in the RTL: every register of the context unit and of the
+       core side of the bus handshake that ``rst_ctx_n`` clears is left
+       ungated, and the gated banks there hold data that those flags qualify.
+       The plan now says so.
+     - ``+test=core_reset`` and ``+test=ahb_reset`` on RTL and gate-level
+       netlists (passing)
+   * - G3 fall of ``scan_en`` untimed
+     - Only the functional mode (``scan_en`` at 0) and shift (at 1) are timed,
+       so the change from shift to capture at about 380 gate test enables and
+       15,600 scan enables is checked in neither.
+     - minor
+     - Open. Shift runs at 25 MHz, so the tree (at most 8 levels) has a 40 ns
+       cycle to settle, but no capture-mode timing is signed off.
+     - open
+   * - G4 ungated table incomplete
+     - The plan's table of ungated registers left out ``end_toggle`` of the
+       gather, ``half_phase`` and the context reset chain.
+     - minor
+     - Table completed. The gating check lists the ungated registers by unit
+       from the netlists.
+     - ``make gating`` (passing)
 
 The review also worked through the following and found that they hold: the
 macro sizes and their 2.66 mm2, 1,440 words a TTI and 960 of 1,024 words a

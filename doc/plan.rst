@@ -782,22 +782,23 @@ gates of 40 bits for each pipeline in place of 960 gates of 5 bits.
 Gates in the tree
 ~~~~~~~~~~~~~~~~~
 
-The three gates of ``u_clkgen`` stay at the root of the ratio clocks. The bank
-gates stand one level below the designed trunk. The placer puts each gate at
-its bank, and the trunk feeds it directly, in the place of a tile tap. The
-ungated registers of each tile keep their tap. The tree builder makes the leaf
-level below every bank gate and every tap, and the pad buffers of the balancing
-step bring the leaves of gates and taps to the same insertion target (2.4 ns at
-the slow corner). A gate and a tap buffer are one stage each, so a gated and an
-ungated register see trees of the same depth.
+The three gates of ``u_clkgen`` stay at the root of the ratio clocks. In each
+tile of the designed trunk the bank gates get a tap of their own, apart from
+the tap of the tile's ungated registers. The tree builder makes the gates'
+trees first and the leaf trees below every gate and tap after, and the pad
+buffers of the balancing step stand above the gates. Every gate's clock pin
+therefore arrives at the flop target less its own delay and its leaf tree,
+and gated and ungated registers meet the same target (2.5 ns for flops and
+2.35 ns for macros at the slow corner, in ``flow/settings.tcl``).
 
 Enable timing
 ~~~~~~~~~~~~~
 
 The gate's latch follows the enable while its clock pin is low and closes at
 the rising edge, so the enable must settle before the edge at the gate. That
-edge arrives earlier than at the bank's registers by the leaf tree below the
-gate (about 0.2 ns, estimate), and the gate needs its own setup. An enable
+edge arrives earlier than at the bank's registers by the gate's own delay and
+the leaf tree below it (0.57 to 1.15 ns at the slow corner, mean 0.62 ns, on the
+first gated layout), and the gate needs its own setup. An enable
 launched in the same domain therefore has one period, less that offset, less
 the gate's setup and the uncertainty. Static timing checks it through the
 cell's setup and hold arcs to CLK, with no constraint of our own. Hold at the
@@ -819,7 +820,9 @@ on every clock. In capture ``scan_en`` is 0 and the functional enables act.
 
 The gate's latch has no reset. It follows its enable in every low phase of its
 clock, so it holds a defined value from the first low phase after power-up.
-Registers with an asynchronous reset clear whatever the gate does. In the
+Registers with an asynchronous reset clear whatever the gate does. The
+registers that the synchronous ``rst_ctx_n`` clears are left ungated, so the
+reset reaches them at every edge. In the
 first cycle after a reset ends, the enables are made from reset values, so each
 bank loads or holds exactly as it would without its gate.
 
@@ -837,7 +840,8 @@ pipeline units.
      - Registers
      - Reason
    * - clock generator
-     - ``phase_count``, ``quarter_phase``, ``can_phase``, reset synchronizer
+     - ``phase_count``, ``half_phase``, ``quarter_phase``, ``can_phase``,
+       reset synchronizers and the context reset chain
      - load every cycle, synchronizer
    * - ingest
      - ``fill``, ``dec_ready``, ``fetch_req`` (4 bits); ``state``,
@@ -851,8 +855,8 @@ pipeline units.
      - none
      -
    * - gather
-     - ``ack_sampled`` (4 bits)
-     - bank under 8 bits
+     - ``ack_sampled``, ``end_toggle`` (4 bits)
+     - banks under 8 bits
    * - drain
      - ``written_toggle``, ``a_wen`` (5 bits)
      - load every cycle
@@ -871,8 +875,9 @@ pipeline units.
        ``acknowledge`` (4 bits); the three synchronizers (8 bits)
      - banks under 8 bits; synchronizers
 
-At two pipelines this gives 377 gates over 14,984 of the 15,042 registers that
-have a load condition, or 99.6%. The gating check counts gates and gated and
+At two pipelines the gating check counts 377 gates over 14,980 of the 15,038
+registers that have a load condition, or 99.6%, on the synthesized and the
+routed netlists alike. The gating check counts gates and gated and
 ungated flops by unit and clock domain from the synthesized and the routed
 netlists, and fails below a gated share of 98% of the flops that have a load
 condition.
