@@ -137,7 +137,10 @@ if {$tree_style eq "trunk"} {
         set rows [expr {int(ceil(($top - $bottom) / $tap_tile))}]
         set row [expr {min($rows - 1, int(($y - $bottom) / (($top - $bottom) / $rows)))}]
       }
-      dict lappend tiles $band.$side.$part$column.$row $iterm
+      # Bank gates get a tap of their own in each tile, so that their clock pins come early by the
+      # delay of the gate and its leaf tree, instead of at the time of the tile's plain registers.
+      set kind [expr {[is_bank_gate [$iterm getInst]] ? "gates" : "flops"}]
+      dict lappend tiles $band.$side.$part$column.$row.$kind $iterm
     }
 
     # Tiles with few sinks join the nearest full tile of their band side, which saves pads.
@@ -147,11 +150,11 @@ if {$tree_style eq "trunk"} {
         continue
       }
       lassign [centroid $pins] x y
-      lassign [split $tile .] band side
+      lassign [split $tile .] band side - - kind
       set nearest ""
       set nearest_distance 0.0
       dict for {other other_pins} $tiles {
-        if {$other eq $tile || [llength $other_pins] < $min_tap_sinks || ![string match $band.$side.* $other]} {
+        if {$other eq $tile || [llength $other_pins] < $min_tap_sinks || ![string match $band.$side.*.$kind $other]} {
           continue
         }
         lassign [centroid $other_pins] other_x other_y
@@ -264,7 +267,17 @@ if {$tree_style eq "trunk"} {
       lappend leaf_nets [[[repeater_output $tap] getNet] getName]
     }
   }
-  clock_tree_synthesis -clk_nets $leaf_nets -buf_list $tree_buffers -root_buf $tree_root_buffer \
+  # Each bank gate sits among the sinks of its tile and drives a leaf tree of its own. Those trees
+  # are built first, so that the tap trees see the delay behind each gate and reach its clock pin early.
+  set gate_nets {}
+  foreach inst [$block getInsts] {
+    if {[is_bank_gate $inst]} {
+      lappend gate_nets [[[repeater_output $inst] getNet] getName]
+    }
+  }
+  clock_tree_synthesis -clk_nets $gate_nets -clone_clock_gates -buf_list $tree_buffers -root_buf $tree_root_buffer \
+    -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+  clock_tree_synthesis -clk_nets $leaf_nets -clone_clock_gates -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 
   # BALANCE

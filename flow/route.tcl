@@ -17,7 +17,7 @@ write_tap_report $report_dir/global_route_taps.rpt
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 add_shift_mode

@@ -91,8 +91,8 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_cluster_size 8
 set tree_max_skew 0.2
-set flop_insertion 2.4           ;# ns at the slow corner, for every ratio clock
-set macro_insertion 2.2          ;# early, because the SRAM inputs need more hold than the flops
+set flop_insertion 2.5           ;# ns at the slow corner, for every ratio clock
+set macro_insertion 2.35         ;# early, because the SRAM inputs need more hold than the flops
 set insertion_tolerance 0.05
 set extraction_offset 0.09       ;# extraction read the taps this much earlier than global routes (median of 65)
 set max_pad_rounds 8
@@ -103,6 +103,7 @@ set shift_hold_margin 0.05
 # ROUTING
 # Metal2 and Metal3 are held back most, because crowding them slows detailed routing on this kit.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set slew_margin 30              ;# sign-off read scan_en leaves up to 2.4% over the limit after repair at 0 and 10
 set setup_margin 0.3             ;# sign-off's slow corner reads long paths up to 0.35 ns later than the flow's extraction
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30

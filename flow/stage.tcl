@@ -60,6 +60,20 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]
 }
 
+# A clock gate of a register bank, which the clock passes through below the clock generator.
+proc is_bank_gate {inst} {
+  global clock_root
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach {clock root} [array get clock_root] {
+    if {$root eq [$inst getName]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc repeater_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -70,6 +84,9 @@ proc repeater_output {inst} {
 }
 
 proc repeater_input {inst} {
+  if {[is_bank_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       return $iterm
@@ -107,8 +124,8 @@ proc clock_domain {iterm} {
         return $clock
       }
     }
-    if {![is_repeater $driver]} {
-      error "[[$iterm getInst] getName] is clocked through [$driver getName], which is no repeater or clock root"
+    if {![is_repeater $driver] && ![is_bank_gate $driver]} {
+      error "[[$iterm getInst] getName] is clocked through [$driver getName], which is no repeater, bank gate or clock root"
     }
     set net [[repeater_input $driver] getNet]
   }
@@ -192,7 +209,7 @@ proc tap_arrival {tap} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[is_repeater [$iterm getInst]]} {
+      if {[is_repeater [$iterm getInst]] || [is_bank_gate [$iterm getInst]]} {
         lappend pending [[repeater_output [$iterm getInst]] getNet]
       } else {
         lappend sinks [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
