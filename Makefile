@@ -112,7 +112,7 @@ signoff: gds
 	status=0; $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
 
 # CI
-test: bench place early check-floorplan check-floorplan-fails route-checks equiv-final
+test: bench place early check-floorplan check-floorplan-fails route-checks gating gating-fails equiv-final
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,4 +1,5 @@
 include tools/simulation.mk
+include scripts/gating.mk
 
 # SETTINGS
 CHECK_DIR = $(BUILD)/sbr/checks
@@ -172,8 +173,8 @@ reset-x-fails:
 	grep -m 1 'dec_ready is unknown' $(DAMAGED_CHECK_DIR)/reset_x.log
 	grep '^RESET X FAIL' $(DAMAGED_CHECK_DIR)/reset_x.log
 
-checks: cross-domain clock-arrival targets scan-shift reset-x
-checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails
+checks: cross-domain clock-arrival targets scan-shift reset-x gating
+checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails
 
 .PHONY: cross-domain cross-domain-fails clock-arrival clock-arrival-fails targets targets-fails \
   scan-shift scan-shift-fails reset-x reset-x-fails checks checks-fails
