@@ -103,7 +103,7 @@ set shift_hold_margin 0.05
 # ROUTING
 # Metal2 and Metal3 are held back most, because crowding them slows detailed routing on this kit.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set slew_margin 30              ;# sign-off read scan_en leaves up to 2.4% over the limit after repair at 0 and 10
+set slew_margin 10              ;# at 30 the later repairs left nine scan_en and rebuffer pins over at sign-off, at 10 one (2.515 ns)
 set setup_margin 0.3             ;# sign-off's slow corner reads long paths up to 0.35 ns later than the flow's extraction
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30

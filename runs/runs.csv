@@ -10,3 +10,5 @@ signoff-1,2026-12-22,e3f800a,signoff,0.232,0,0.049,0,0,3755660
 signoff-2,2026-12-22,0c7adb4,signoff,0.195,0,0.096,0,0,3753506
 signoff-3-outline63,2026-12-22,aa01ac0,signoff,0.062,0,0.093,0,0,3742828
 signoff-4-clean,2026-12-22,42c3110,signoff,0.062,0,0.093,0,0,3742828
+gating-g5-slew10,2026-12-22,8c75905,signoff,0.125,0,0.031,0,0,
+gating-g5-slew30,2026-12-22,8c75905,signoff,0.271,0,0.048,0,0,
