@@ -788,8 +788,8 @@ the tap of the tile's ungated registers. The tree builder makes the gates'
 trees first and the leaf trees below every gate and tap after, and the pad
 buffers of the balancing step stand above the gates. Every gate's clock pin
 therefore arrives at the flop target less its own delay and its leaf tree,
-and gated and ungated registers meet the same target (2.5 ns for flops and
-2.35 ns for macros at the slow corner, in ``flow/settings.tcl``).
+and gated and ungated registers meet the same target (2.65 ns for flops and
+2.5 ns for macros at the slow corner, in ``flow/settings.tcl``).
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -1053,9 +1053,13 @@ Clock trees
 -----------
 
 Each domain has a separate tree from its gate, built to a common insertion delay
-of 2.4 ns at the slow corner (the limit is 3.0 ns) within 0.2 ns either way.
-That leaves 0.2 ns of the 0.6 ns skew limit for extraction and for the part of
-each tree that the others do not share. The trunk is designed. It runs from
+of 2.65 ns at the slow corner (the limit is 3.0 ns). The balancing step reads
+the taps on global routes, with the platform's via resistance of 2 ohms a cut.
+Extraction with the technology LEF's 20 ohms a cut, as sign-off extracts, reads
+the large leaf trees up to 0.2 ns later than that and the small ones up to
+0.2 ns earlier, so the latest taps set the spread. The target was raised from
+2.5 ns to bring the early taps up to them, and the latest registers stay under
+3.0 ns because no tap is padded above its own natural arrival. The trunk is designed. It runs from
 ``u_clkgen`` along the north strip on Metal5, down the two channels on Metal4
 and along each band's logic strip on Metal5, with double width and spacing. The
 tree builder makes only the leaf level.
@@ -1247,7 +1251,7 @@ run, recorded with their figures in the run records.
 Risks
 =====
 
-* The three trees must reach 2.4 ns across a die of about 3.1 x 2.0 mm at the
+* The three trees must reach 2.65 ns across a die of about 3.1 x 2.0 mm at the
   slow corner while the macro pins need large hold. Insertion and skew are
   measured from the first clock-tree run.
 * The context macros' read path has only 0.45 ns of room at clk_core.

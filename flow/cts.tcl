@@ -345,14 +345,15 @@ if {$tree_style eq "trunk"} {
 
 # TIMING REPAIR
 # Port delays count from the mean arrival at the registers, so the constraints are read again over the tree.
+# Hold is left to the repair on global routes. Repaired here on placement estimates, it padded the
+# context unit's write data with up to 4.5 ns of delay cells, which then cost setup at the slow
+# corner, while sign-off read 1.9 ns of hold slack on those paths.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 add_shift_mode
-repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 

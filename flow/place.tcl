@@ -13,7 +13,7 @@ global_placement -timing_driven -density $place_density -random_seed 1
 # Setup is repaired here too because the gather's write selects fan out across the strip and both
 # columns, and their small drivers missed clk_core by half a nanosecond after repair_design alone.
 estimate_parasitics -placement
-repair_design
+with_test_nets_free {repair_design}
 repair_timing -setup
 
 # DETAILED PLACEMENT

@@ -17,7 +17,7 @@ write_tap_report $report_dir/global_route_taps.rpt
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+with_test_nets_free {repair_design -slew_margin $slew_margin}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 add_shift_mode
@@ -47,10 +47,23 @@ drt::check_drc -output_file $report_dir/final_drc.rpt
 save_checkpoint routed
 
 # EXTRACTED TIMING
+set_cut_resistance
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $layout_dir/routed.spef
-read_spef $layout_dir/routed.spef
+read_corner_spef $layout_dir/routed.spef {slow fast shift_slow shift_fast}
 write_timing_report $report_dir/route_timing.rpt {slow fast shift_slow shift_fast}
 write_insertion_report $report_dir/route_insertion.rpt
 write_tap_report $report_dir/route_taps.rpt
 report_design_area
+
+# ELECTRICAL
+# With the test pins free, so that the scan_en and test_mode trees are judged too.
+with_test_nets_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [open $report_dir/route_electrical.rpt w]
+  puts $electrical "max_slew_violations [sta::max_slew_violation_count]"
+  puts $electrical "max_capacitance_violations [sta::max_capacitance_violation_count]"
+  puts $electrical "max_fanout_violations [sta::max_fanout_violation_count]"
+  close $electrical
+}
+puts [exec cat $report_dir/route_electrical.rpt]

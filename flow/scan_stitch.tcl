@@ -367,7 +367,7 @@ foreach port $tie_ports {
 # PORT BUFFERS AND NEW WIRES
 buffer_ports
 estimate_parasitics -placement
-repair_design
+with_test_nets_free {repair_design}
 detailed_placement
 check_placement -verbose
 

@@ -91,8 +91,8 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_cluster_size 8
 set tree_max_skew 0.2
-set flop_insertion 2.5           ;# ns at the slow corner, for every ratio clock
-set macro_insertion 2.35         ;# early, because the SRAM inputs need more hold than the flops
+set flop_insertion 2.65          ;# ns at the slow corner, for every ratio clock, up from 2.5 to lift the early taps to the late ones
+set macro_insertion 2.5          ;# early, because the SRAM inputs need more hold than the flops
 set insertion_tolerance 0.05
 set extraction_offset 0.09       ;# extraction read the taps this much earlier than global routes (median of 65)
 set max_pad_rounds 8
@@ -109,3 +109,16 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set rcx_rules $platform_dir/rcx_patterns.rules
+array set cut_resistance {
+  Cont    22.0
+  Via1    20.0
+  Via2    20.0
+  Via3    20.0
+  Via4    20.0
+  TopVia1 4.0
+  TopVia2 2.2
+}                                ;# ohms a cut, from the technology LEF
+
+# ECO
+set eco_setup_margin 0.1         ;# port paths read up to 0.09 ns later at sign-off, whose reference register differs
+set eco_hold_margin 0.05         ;# on extracted wires, where the hold margin of the global routes would only add cells

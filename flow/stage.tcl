@@ -1,3 +1,5 @@
+set flow_dir [file dirname [file normalize [info script]]]
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -26,9 +28,77 @@ proc load_checkpoint {stage {corners slow}} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source $platform_dir/setRC.tcl
+  set_corner_rc [expr {$corners eq "slow" ? "" : $corners}]
   set_dont_use $dont_use_cells
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# WIRE PARASITICS
+# Sign-off times the slow corner with the extraction rules' capacitance 12% up and the fast
+# corner with it 12% down. The platform's estimates are nominal, and at nominal capacitance
+# the first gated layout met setup that sign-off then missed by 0.14 ns, so estimates and
+# extracted parasitics are scaled per corner in the same way. An empty scene list sets the
+# single slow corner of a session without define_corners.
+array set capacitance_scale {slow 1.12 fast 0.88}
+
+proc scene_scale {scene} {
+  global capacitance_scale
+  foreach corner {slow fast} {
+    if {[string match *$corner $scene]} {
+      return $capacitance_scale($corner)
+    }
+  }
+  error "scene $scene is neither slow nor fast"
+}
+
+proc set_corner_rc {scenes} {
+  global platform_dir
+  set channel [open $platform_dir/setRC.tcl]
+  set commands [split [read $channel] \n]
+  close $channel
+  foreach scene [expr {[llength $scenes] ? $scenes : "slow"}] {
+    set scale [scene_scale $scene]
+    foreach command $commands {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $command]} {
+        continue
+      }
+      set words [regexp -all -inline {\S+} $command]
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      }
+      if {[llength $scenes]} {
+        lappend words -corner $scene
+      }
+      {*}$words
+    }
+  }
+}
+
+# The platform's via figures, which the estimates keep, are a tenth of the technology LEF's and
+# stay in the database, where extraction would take them too. Extraction gets the LEF's instead:
+# at 2 ohms a cut the flow read the fast corner's clock trunk 0.2 ns early against sign-off.
+proc set_cut_resistance {} {
+  global cut_resistance
+  foreach {layer ohms} [array get cut_resistance] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# The nominal extraction is written once and read into each scene scaled for its corner.
+proc read_corner_spef {nominal scenes} {
+  global flow_dir
+  foreach corner {slow fast} {
+    set scaled [file rootname $nominal]_$corner.spef
+    if {![file exists $scaled] || [file mtime $scaled] < [file mtime $nominal]} {
+      exec awk -v capacitance=[scene_scale $corner] -f $flow_dir/scale_spef.awk $nominal > $scaled
+    }
+    foreach scene $scenes {
+      if {[string match *$corner $scene]} {
+        read_spef -corner $scene $scaled
+      }
+    }
+  }
 }
 
 # The shift constraints join the session as a mode of their own, with a slow and a fast scene,
@@ -45,7 +115,42 @@ proc add_shift_mode {} {
   foreach corner {slow fast} {
     define_scene shift_$corner -mode shift -liberty [set ${corner}_libs]
   }
+  set_corner_rc {shift_slow shift_fast}
   set_mode func
+  set ::shift_mode_added 1
+}
+
+# Port budgets count from the register whose clock arrives nearest the mean, chosen while the
+# constraints are read. Read ahead of the parasitics, as load_checkpoint does, the choice fell on
+# one that extraction put 0.14 ns ahead of sign-off's. On a routed database the extraction is
+# therefore read first, and each mode's constraints after its scenes have their wires.
+proc load_extracted {stage nominal} {
+  global slow_libs fast_libs layout_dir dont_use_cells min_routing_layer max_routing_layer
+  set ::clock_tree_built 1
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $layout_dir/$stage.odb
+  set_corner_rc {slow fast}
+  read_corner_spef $nominal {slow fast}
+  set_mode func
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  foreach corner {slow fast} {
+    define_scene shift_$corner -mode shift -liberty [set ${corner}_libs]
+  }
+  set_corner_rc {shift_slow shift_fast}
+  read_corner_spef $nominal {shift_slow shift_fast}
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set ::shift_mode_added 1
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }
 
 proc save_checkpoint {stage} {
@@ -53,6 +158,22 @@ proc save_checkpoint {stage} {
   file mkdir $layout_dir
   write_db $layout_dir/$stage.odb
   write_def $layout_dir/$stage.def
+}
+
+# TEST NETS
+# The functional constraints hold scan_en and test_mode at 0 by case analysis, and the
+# timer then gives their nets no slew, so a repair sizes their trees for fanout alone:
+# one scan_en leaf of the first gated layout ran 1.5 mm on a sg13g2_buf_1 and broke the
+# slew limit at sign-off. Repairs and electrical reports free both pins for their run.
+proc with_test_nets_free {script} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set failed [catch {uplevel 1 $script} result]
+  set_case_analysis 0 $test_ports
+  if {$failed} {
+    error $result
+  }
+  return $result
 }
 
 # CLOCK AND BUFFER TRACING
