@@ -49,7 +49,12 @@ $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(call stamps,flow/route.tcl)
 $(REPORT_DIR)/routed.png: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE=routed $(LAYOUT_ENV) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/final.tcl)
+# The last repairs read the router's extraction of the routed database, and reroute only what they change.
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/eco.tcl flow/scale_spef.awk)
+	$(call run_stage,eco)
+	cat $(REPORT_DIR)/eco_before_timing.rpt $(REPORT_DIR)/eco_timing.rpt $(REPORT_DIR)/eco_electrical.rpt
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call stamps,flow/final.tcl)
 	$(call run_stage,final)
 
 # The GDS merge reads its file list from final_stream.txt, which the final stage writes.
@@ -64,6 +69,7 @@ place: $(LAYOUT_DIR)/placed.odb $(REPORT_DIR)/placed.png
 scan-stitch: $(LAYOUT_DIR)/stitched.odb
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/routed.odb $(REPORT_DIR)/routed.png
+eco: $(LAYOUT_DIR)/eco.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -117,7 +123,7 @@ test: bench place early check-floorplan check-floorplan-fails route-checks gatin
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: synth floorplan scan pdn place scan-stitch cts route final gds check-floorplan check-floorplan-fails early bench route-checks signoff test clean
+.PHONY: synth floorplan scan pdn place scan-stitch cts route eco final gds check-floorplan check-floorplan-fails early bench route-checks signoff test clean
 
 # PROJECT CHECKS
 include scripts/checks.mk

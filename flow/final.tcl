@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 set_thread_count $thread_count
 set ::clock_tree_built 1
-load_checkpoint routed
+load_checkpoint eco
 
 # FINAL VIEWS
 save_checkpoint final

@@ -37,6 +37,20 @@ set core_area [expr {($cell_area * (1 + $tree_and_repair) + $macro_area) / $core
 puts [format "core sizing: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" \
   $cell_area $macro_area $core_area [expr {100 * $core_utilization}]]
 
+# OUTLINE GOAL
+# The core gives way where the die at 3:2 would pass the outline goal. The width w then solves
+# (w + 2 mx) (w / 1.5 + 2 my) = goal, and the snapping below rounds down to stay inside it.
+set goal_a [expr {1.0 / $aspect_ratio}]
+set goal_b [expr {2 * $core_margin_x / $aspect_ratio + 2 * $core_margin_y}]
+set goal_c [expr {4 * $core_margin_x * $core_margin_y - $max_die_area}]
+set goal_width [expr {(-$goal_b + sqrt($goal_b * $goal_b - 4 * $goal_a * $goal_c)) / (2 * $goal_a)}]
+set round_down [expr {$goal_width * $goal_width / $aspect_ratio < $core_area}]
+if {$round_down} {
+  set core_area [expr {$goal_width * $goal_width / $aspect_ratio}]
+  puts [format "core sizing: held to the outline goal, core %.0f um2 at %.1f%%" $core_area \
+    [expr {100 * ($cell_area * (1 + $tree_and_repair) + $macro_area) / $core_area}]]
+}
+
 lassign [master_size $buffer_macro] buffer_width buffer_height
 lassign [master_size $context_macro] context_width context_height
 set min_width [expr {3 * $buffer_width + 2 * $channel_width + 2 * ($min_column + $macro_halo)}]
@@ -51,8 +65,9 @@ foreach lib [$db getLibs] {
   }
 }
 set row_height [microns [$site getHeight]]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $track_pitch_x) * $track_pitch_x}]
+set snap [expr {$round_down ? "floor" : "ceil"}]
+set core_height [expr {[tcl::mathfunc::$snap [expr {$core_width / $aspect_ratio / $row_height}]] * $row_height}]
+set core_width [expr {[tcl::mathfunc::$snap [expr {$core_height * $aspect_ratio / $track_pitch_x}]] * $track_pitch_x}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]

@@ -29,7 +29,8 @@ set thread_count 8
 # FLOORPLAN
 set site_name CoreSite
 set core_utilization 0.63
-set tree_and_repair 0.106        ;# cell area that the tree and repair add, measured on the first routed layout
+set tree_and_repair 0.184        ;# cell area that the tree, repair and ECO add, measured on the first gated layout to pass sign-off
+set max_die_area 6070000.0       ;# um2, the specification's outline goal, which the core gives way to
 set aspect_ratio 1.5
 set core_margin_y 7.56           ;# 18 tracks
 set core_margin_x 11.52          ;# about 1.5 times the y margin, on the site grid, so the die stays 3:2
@@ -97,7 +98,7 @@ set insertion_tolerance 0.05
 set extraction_offset 0.09       ;# extraction read the taps this much earlier than global routes (median of 65)
 set max_pad_rounds 8
 set max_pads_per_round 8
-set hold_margin 0.1              ;# the SRAM inputs need it at sign-off
+set hold_margin 0.05             ;# the ECO closes what is left on extracted wires
 set shift_hold_margin 0.05
 
 # ROUTING

@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+set_thread_count $thread_count
+load_extracted routed $layout_dir/routed.spef
+set report_dir $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set scenes {slow fast shift_slow shift_fast}
+write_timing_report $report_dir/eco_before_timing.rpt $scenes
+
+# SNAPSHOT
+remove_fillers
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Repairs read the extracted wires and estimate only the nets that they change.
+global_route -start_incremental
+with_test_nets_free {repair_design -slew_margin $slew_margin}
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+# Shift holds scan_en at 1. Freed here, its change into capture is repaired too, as the
+# tester drives it from the same port budget as the other test inputs.
+set_mode shift
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
+
+# PLACEMENT
+# Cells that the repairs left alone are locked, so only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# REROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+check_antennas -report_file $report_dir/eco_antenna.rpt
+drt::check_drc -output_file $report_dir/eco_final_drc.rpt
+save_checkpoint eco
+
+# EXTRACTED TIMING
+set_cut_resistance
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $layout_dir/eco.spef
+read_corner_spef $layout_dir/eco.spef $scenes
+write_timing_report $report_dir/eco_timing.rpt $scenes
+write_insertion_report $report_dir/eco_insertion.rpt
+report_design_area
+
+# ELECTRICAL
+with_test_nets_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set electrical [open $report_dir/eco_electrical.rpt w]
+  puts $electrical "max_slew_violations [sta::max_slew_violation_count]"
+  puts $electrical "max_capacitance_violations [sta::max_capacitance_violation_count]"
+  puts $electrical "max_fanout_violations [sta::max_fanout_violation_count]"
+  close $electrical
+}
+puts [exec cat $report_dir/eco_electrical.rpt]
