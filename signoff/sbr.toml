@@ -73,3 +73,24 @@ extra_rules = false
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave treats IDLE and BUSY alike and NONSEQ and SEQ alike, so only HTRANS[1] is read"
+
+# FAULTS
+# The crossings faults need no layout. The floorplan's DEF of the rebuilt netlist
+# stands in for the final one, because the crossings check reads files.def.
+
+# clk_quarter a cycle behind can_phase
+[[fault]]
+patch = "tests/faults/quarter_gate_late.patch"
+fails = "bench"
+
+# context reset bypassing its synchronizer
+[[fault]]
+patch = "tests/faults/context_reset_from_pin.patch"
+build = "make floorplan && cp build/sbr/layout/floorplan.def build/sbr/layout/final.def"
+fails = "crossings:reset/rst_core_n"
+
+# AHB request through one flop
+[[fault]]
+patch = "tests/faults/request_single_flop.patch"
+build = "make floorplan && cp build/sbr/layout/floorplan.def build/sbr/layout/final.def"
+fails = "crossings:synchroniser/u_ahb.request"
