@@ -225,9 +225,13 @@ covers it yet.
        so the change from shift to capture at about 380 gate test enables and
        15,600 scan enables is checked in neither.
      - minor
-     - Open. Shift runs at 25 MHz, so the tree (at most 8 levels) has a 40 ns
-       cycle to settle, but no capture-mode timing is signed off.
-     - open
+     - A project check frees ``scan_en`` under the shift constraints and
+       times its rise and fall to every scan flop and gate test enable, setup
+       at the slow corner and hold at the fast one. Its first run found six
+       enables short of hold by up to 0.17 ns, and the ECO stage now repairs
+       hold in shift with ``scan_en`` free. Sign-off's own modes still hold
+       ``scan_en`` constant.
+     - ``make scan-enable`` (passing), ``make scan-enable-fails``
    * - G4 ungated table incomplete
      - The plan's table of ungated registers left out ``end_toggle`` of the
        gather, ``half_phase`` and the context reset chain.

@@ -17,9 +17,9 @@ CHECK_PYTHON = python3 -B
 CHECK_CLOCKS = $(if $(filter placed stitched,$(CHECK_STAGE)),ideal,propagated)
 
 # Sign-off extracts each corner apart (CORNER_*.spef, named by the kit's corners). Until it has run,
-# the router's nominal extraction serves both.
+# the router's extraction of the final database, scaled to each corner, serves.
 SIGNOFF_SPEF_DIR = $(BUILD)/signoff/sbr/parasitics
-check_spef = $(if $(filter placed stitched cts,$(CHECK_STAGE)),,$(or $(firstword $(wildcard $(SIGNOFF_SPEF_DIR)/$(1)_*.spef)),$(LAYOUT_DIR)/routed.spef))
+check_spef = $(if $(filter placed stitched cts,$(CHECK_STAGE)),,$(or $(firstword $(wildcard $(SIGNOFF_SPEF_DIR)/$(1)_*.spef)),$(LAYOUT_DIR)/eco_$(1).spef))
 
 # TARGETS
 INSERTION_LIMIT_NS = 3.0
@@ -173,8 +173,32 @@ reset-x-fails:
 	grep -m 1 'dec_ready is unknown' $(DAMAGED_CHECK_DIR)/reset_x.log
 	grep '^RESET X FAIL' $(DAMAGED_CHECK_DIR)/reset_x.log
 
-checks: cross-domain clock-arrival targets scan-shift reset-x gating
-checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails
+# SCAN ENABLE TIMING
+SHIFT_CHECK_SDC = constraints/sbr_shift.sdc
 
-.PHONY: cross-domain cross-domain-fails clock-arrival clock-arrival-fails targets targets-fails \
+scan-enable:
+	$(call require,$(CHECK_DEF))
+	mkdir -p $(CHECK_DIR)
+	$(call timing_run,scan_enable,slow,propagated,$(SHIFT_CHECK_SDC),$(CHECK_DIR)/scan_enable_slow.tsv)
+	$(call timing_run,scan_enable,fast,propagated,$(SHIFT_CHECK_SDC),$(CHECK_DIR)/scan_enable_fast.tsv)
+	$(CHECK_PYTHON) scripts/scan_enable.py --out $(CHECK_DIR)/scan_enable.rst \
+	  $(CHECK_DIR)/scan_enable_slow.tsv $(CHECK_DIR)/scan_enable_fast.tsv
+
+# The damaged copy lets the tester change scan_en 39 ns into the 40 ns shift cycle.
+scan-enable-fails:
+	$(call require,$(CHECK_DEF))
+	mkdir -p $(DAMAGED_CHECK_DIR)
+	cp $(SHIFT_CHECK_SDC) $(DAMAGED_CHECK_DIR)/late_scan_enable.sdc
+	echo 'set_input_delay {*}$$core_clock -max 39.0 [get_ports scan_en]' >> $(DAMAGED_CHECK_DIR)/late_scan_enable.sdc
+	$(call timing_run,scan_enable,slow,propagated,$(DAMAGED_CHECK_DIR)/late_scan_enable.sdc,$(DAMAGED_CHECK_DIR)/scan_enable_slow.tsv)
+	$(call timing_run,scan_enable,fast,propagated,$(DAMAGED_CHECK_DIR)/late_scan_enable.sdc,$(DAMAGED_CHECK_DIR)/scan_enable_fast.tsv)
+	if $(CHECK_PYTHON) scripts/scan_enable.py --out $(DAMAGED_CHECK_DIR)/scan_enable.rst \
+	  $(DAMAGED_CHECK_DIR)/scan_enable_slow.tsv $(DAMAGED_CHECK_DIR)/scan_enable_fast.tsv > $(DAMAGED_CHECK_DIR)/scan_enable.log; then \
+	  echo "scan enable timing passed a scan_en that changes 39 ns into the shift cycle"; exit 1; fi
+	grep -m 1 '^FAIL: slow setup fall: .* SCE pins miss' $(DAMAGED_CHECK_DIR)/scan_enable.log
+
+checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable
+checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails
+
+.PHONY: scan-enable scan-enable-fails cross-domain cross-domain-fails clock-arrival clock-arrival-fails targets targets-fails \
   scan-shift scan-shift-fails reset-x reset-x-fails checks checks-fails
