@@ -114,8 +114,8 @@ route-checks: $(LAYOUT_DIR)/final.odb
 	$(call signoff_only,sdc$(comma)constrained$(comma)exceptions$(comma)macros$(comma)grid$(comma)routing$(comma)slack,route)
 
 # Every check of the sign-off command and the project's own, from a clean build.
-signoff: gds
-	status=0; $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
+signoff: gds views
+	status=0; $(SIGNOFF) || status=1; $(MAKE) -k checks check-model || status=1; exit $$status
 
 # CI
 test: bench place early check-floorplan check-floorplan-fails route-checks gating gating-fails equiv-final
@@ -127,3 +127,6 @@ clean:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+
+# HAND-OFF VIEWS
+include scripts/views.mk

@@ -94,3 +94,17 @@ fails = "crossings:reset/rst_core_n"
 patch = "tests/faults/request_single_flop.patch"
 build = "make floorplan && cp build/sbr/layout/floorplan.def build/sbr/layout/final.def"
 fails = "crossings:synchroniser/u_ahb.request"
+
+# HAND-OFF VIEWS
+# The abstract and both timing models are committed, and make views builds them again.
+[[rebuilt]]
+committed = "views/sbr_top.lef"
+built = "build/sbr/views/sbr_top.lef"
+
+[[rebuilt]]
+committed = "views/sbr_top_slow.lib"
+built = "build/sbr/views/sbr_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/sbr_top_fast.lib"
+built = "build/sbr/views/sbr_top_fast.lib"

@@ -1,0 +1,372 @@
+=================================
+Longboat-SBR integration notes
+=================================
+
+Longboat-SBR (``sbr_top``) is a flat hard block of about 3.0 x 2.0 mm in IHP
+SG13G2 with two pipelines and nine SRAM macros. Each pipeline takes the LLR
+stream of one turbo decoder engine on the west edge and hands its chips to the
+interference canceller on the east edge. Software sets up the HARQ contexts
+over an AHB-Lite slave on the north edge, where the clock and reset pins also
+sit, and the scan pins are on the south edge. The pins follow the data flow, so
+the decoder engines belong to the west of the block and the canceller to the
+east.
+
+What the ports and registers do is given in the Longboat-SBR interface
+specification, and the design itself in the Longboat-SBR specification.
+
+Figures below come from the run records, and each names its record. They
+belong to the signed-off layout with register clock gating (run
+``closure-c7-outline``, layout of commit 30bbcd8) and are renewed with each new
+layout.
+
+Pins
+====
+
+Every signal pin touches the die boundary. The west and east pins are on
+Metal3 and the north and south pins on Metal2. Each pipeline's decoder and
+canceller pins are spread over the height of its band, with pipeline 0 in the
+upper band. ``can_phase`` sits on the east edge beside the north strip. The
+AHB, clock and reset pins are packed at a pitch of four tracks in the gap
+between the channel and long-code macros, as near the centre of the north edge
+as that gap allows.
+
+The table is generated from the routed DEF by ``scripts/pin_table.py``, which
+fails on a DEF that it cannot read and on a pin that lies on no edge
+(``make pin-table``). The copy below was made from the layout of run
+``closure-c7-outline``.
+
+.. include:: pins.rst
+
+Clocks
+======
+
+The chip's clock network delivers ``clk_core`` (153.6 MHz) and ``hclk``
+(100 MHz, asynchronous to ``clk_core``) to their pins at the north centre. The
+block makes ``clk_half`` and ``clk_quarter`` from ``clk_core`` with three
+identical clock gates placed under the ``clk_core`` pin, and every domain has
+its own tree built to a common insertion delay. No other clock enters the
+block.
+
+Insertion delay
+---------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the decoder, the canceller and the AHB fabric must be built to the same
+insertion delay at their port registers. A neighbour that arrives earlier or
+later takes the difference out of its own share of the port budget.
+
+The figures below are the late rising arrival from each clock pin at the slow
+corner, with the 5% late derate, on sign-off's extracted parasitics, from
+``make clock-arrival`` (run record "Closing the gated layout", section Project
+checks).
+
+.. list-table:: Clock arrival, slow corner, run closure-c7-outline
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Neighbour that matches it
+   * - clk_core
+     - 13,392
+     - 2.513
+     - 2.681
+     - 2.831
+     - decoder engines
+   * - clk_half
+     - 508
+     - 2.564
+     - 2.705
+     - 2.804
+     - none, internal
+   * - clk_quarter
+     - 1,606
+     - 2.470
+     - 2.701
+     - 2.982
+     - canceller
+   * - hclk
+     - 91
+     - 2.661
+     - 2.671
+     - 2.676
+     - AHB fabric
+
+The constraints take the midpoint of the early and late arrival as the
+reference. Sign-off's mean over the port registers at the slow corner is
+2.516 ns for ``clk_core`` and ``hclk`` and 2.539 ns for ``clk_quarter``, and
+1.13 to 1.15 ns at the fast corner (clocks check of the same run). The macro
+clock pins sit 0.1 to 0.25 ns ahead of the registers to help their hold, and
+they take no part in the port budgets. The latest ``clk_quarter`` register is
+within 0.02 ns of the 3.0 ns insertion limit.
+
+Canceller clock phase
+---------------------
+
+The canceller ports run on ``clk_quarter``, which does not leave the block.
+The canceller makes its own ``clk_quarter`` from ``clk_core`` and aligns it
+with ``can_phase``, a ``clk_core`` output that is high in the ``clk_core``
+cycle that begins at a ``clk_quarter`` rising edge. When a ``clk_core`` flop in
+the canceller samples ``can_phase`` high, the next ``clk_quarter`` rising edge
+is the third ``clk_core`` edge after that sample.
+
+``can_phase`` is low while the core is in reset. After ``rst_core_n`` is
+released the dividers restart in phase, and the first ``clk_quarter`` edge is
+the fourth ``clk_core`` edge, so the canceller must take the phase again after
+every core reset.
+
+Resets
+======
+
+Both resets are active low. ``rst_core_n`` is asserted and released at any
+time and passes through the block's own synchronizers. ``hresetn`` must be
+asserted asynchronously and released synchronously to ``hclk``, as AHB
+requires, because the block takes it without a synchronizer.
+
+Power-up
+--------
+
+* Start ``clk_core`` and ``hclk`` with both resets asserted.
+* Hold ``rst_core_n`` low for at least four ``clk_core`` cycles with the clock
+  running, because the context unit's reset is synchronous.
+* Release the two resets in any order.
+* Software reads STATUS until ``core_ready`` is 1. A read in the first ``hclk``
+  cycle after the release of ``hresetn`` returns 0.
+* Software writes every context that it will use. The context memories are not
+  reset and are unknown at power-up.
+* The decoder can then send TTIs. ``dec_ready`` rises only once the reset
+  synchronizer has released the pipelines.
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Reset
+     - While asserted
+     - Kept
+     - First access after the release
+   * - ``rst_core_n``
+     - TTIs in flight are dropped and not counted. ``dec_ready``,
+       ``can_valid`` and ``can_phase`` are low, and core-side AHB accesses get
+       ERROR. The hclk-side registers answer normally.
+     - Context memory contents and every hclk register.
+     - A core-side AHB transfer in the first ``hclk`` cycle gets ERROR, and a
+       decoder beat offered in the first ``clk_core`` cycle waits with
+       ``dec_ready`` low.
+   * - ``hresetn``
+     - No transfer is accepted, with ``ahb_hreadyout`` at 1 and ``ahb_hresp``
+       at 0. The pipelines keep running.
+     - Pipelines, TTIs in flight, counters and context memories.
+     - A transfer in the first ``hclk`` cycle is accepted. A core-side access
+       waits with ``ahb_hreadyout`` low for at least four ``hclk`` cycles.
+
+A core reset can leave the canceller with fewer than 960 beats of the TTI it
+was receiving, and it must discard that TTI. Both this and the new phase are
+simplest to handle when the canceller shares ``rst_core_n``. The decoder starts
+again with the first beat of a TTI. A core-side write that ends with ERROR
+because of a core reset may or may not have taken effect, so software writes
+it again. The outcome of every access that meets a reset is given in the
+interface specification, section Where requests meet.
+
+AHB-Lite slave
+==============
+
+The slave decodes ``ahb_haddr[15:0]``, so the fabric gives it a 64 KB region
+and drives ``ahb_hsel`` for it. Only word transfers are legal. Accesses to the
+hclk-side registers complete without wait states, and accesses that cross to
+the core take wait states and have no time-out. The address map, the registers,
+the context window and the error responses are in the interface
+specification, section AHB-Lite slave.
+
+Power
+=====
+
+The block has one supply net and one ground net, ``VDD`` and ``VSS``. The SRAM
+array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block, so no pin of
+its own comes out. The cells take their supply from Metal1 rails, Metal5
+straps run across the core and over the macros, and TopMetal1 straps carry the
+supply over the whole block. The TopMetal1 straps are the block's supply pins
+(see the supply table above), and the chip grid feeds them from above.
+
+The static drop on each rail must stay under the specification's 3% of the
+supply. Drops of the two levels add, so the block's own drop, measured from its
+TopMetal1 pins, comes out of the same 3%.
+
+.. list-table:: Static drop, run closure-c7-outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power in the workload run, typical corner
+     - 36.7 mW
+   * - block drop from the TopMetal1 pins, worse rail (VSS)
+     - 0.14%
+   * - left to the chip grid down to those pins, each rail
+     - 2.86% (about 34 mV at 1.2 V)
+
+The power and drop are from sign-off's power and ir checks in the run record
+"Closing the gated layout". The remainder is the 3% less the block's figure.
+
+TopMetal2 and keep-outs
+=======================
+
+The block routes signals on Metal1 to Metal5 only and uses TopMetal1 for its
+supply straps alone. It has no geometry on TopMetal2, which is left to the
+chip. The sign-off routing check, which holds signals to Metal5 and supplies to
+TopMetal1, passed in run ``closure-c7-outline``.
+
+* Inside the outline, Metal1 to TopMetal1 belong to the block, and the chip
+  must not route on them over it.
+* The chip can route over the block on TopMetal2. Its grid connects to the
+  block's TopMetal1 straps with vias where it crosses them, so TopMetal2 supply
+  straps that run west to east cross every block strap.
+* No keep-out is needed outside the die. The pins reach the die boundary and
+  are entered from outside on their own layer.
+* The LEF abstract obstructs the whole outline on Metal1 to Metal5, over the
+  pin shapes too, as the router's abstract writer does. A chip router must
+  enter each pin from the die edge.
+
+Scan
+====
+
+The block has full scan with 16 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. A chain holds flops of one clock tree only, so no lockup latch
+is needed. The chains are shared among the four trees in proportion to their
+flop counts, and the stitching keeps the ``hclk`` flops in chain 15 alone.
+
+.. list-table:: Chains of the layout of run closure-c7-outline
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Flops a chain
+     - Shifted by the pin
+   * - 0 to 11
+     - clk_core
+     - 1,116
+     - ``clk_core``
+   * - 12
+     - clk_half
+     - 508
+     - ``clk_core``
+   * - 13, 14
+     - clk_quarter
+     - 803
+     - ``clk_core``
+   * - 15
+     - hclk
+     - 91
+     - ``hclk``
+
+The flop counts follow from the register counts in the clock arrival table
+above, and the chain numbers are those of the stitching of that layout.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clock pins run at
+25 MHz. ``scan_en`` holds the three clock gates open, so the ``clk_half`` and
+``clk_quarter`` trees carry ``clk_core``, and ``test_mode`` bypasses the reset
+synchronizers, so the reset pins reach the flops directly. The shift
+constraints define ``clk_core`` and ``hclk`` with the same 40 ns waveform and
+time the paths between them, so the tester must drive both pins in phase from
+one source. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
+
+* Sign-off timed shift at the slow and fast corners. Run
+  ``closure-c7-outline`` gave +23.3 ns of setup and +0.081 ns of hold.
+* The change of ``scan_en`` between shift and capture is timed by
+  ``make scan-enable`` under the shift constraints with ``scan_en`` free. The
+  tester must change it within the shift port budget (0 to 10 ns after the
+  mean clock arrival). That run gave +15.7 ns of setup and +0.111 ns of hold
+  at the 15,977 scan and gate test enables. Capture itself, with ``scan_en``
+  at 0 and ``test_mode`` at 1, is in neither sign-off mode and has not been
+  timed as a mode of its own.
+* The SRAM macros are not in the chains, and their BIST inputs are tied low
+  inside the block, so the chip has no test access to them through the block.
+
+Timing model
+============
+
+The hand-off timing model is a Liberty view of the block for the slow and the
+fast corner. ``clk_core`` and ``hclk`` are its clock pins, and ``clk_half`` and
+``clk_quarter`` are clocks generated from ``clk_core`` inside it (divide by 2
+and by 4, rising edges aligned with ``clk_core``). The interfaces are timed
+against these clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Clock
+   * - decoder streams
+     - ``dec_valid``, ``dec_ready``, ``dec_llr``, ``dec_tag``, ``dec_last``
+     - clk_core
+   * - canceller streams
+     - ``can_valid``, ``can_ready``, ``can_chip_i``, ``can_chip_q``,
+       ``can_tag``
+     - clk_quarter
+   * - canceller phase
+     - ``can_phase``
+     - clk_core
+   * - AHB-Lite slave
+     - ``ahb_*``
+     - hclk
+
+The model leaves out every path that starts and ends inside the block, the
+ratio crossings and the ``hclk`` crossings among them, which sign-off times on
+the flat layout. It has no typical corner. For shift mode and the scan ports
+the chip should time the block from the routed netlist, its parasitics and the
+shift constraints.
+
+The views are built by ``make views`` from the final database: the GDS, the
+routed netlist and a copy with supply pins, the LEF abstract (``views/``), SPEF
+for the slow and fast corners, a hand-off SDC for each mode and the two Liberty
+models (``views/``). Each corner's model is written in a session of its own,
+from the functional constraints without their driving cells. The SPEF and the
+models take the extraction's capacitance 12% up at the slow corner and 12% down
+at the fast one, as sign-off does. The kit's own max and min rule sets would
+also move resistance by about 11%, which the views leave out.
+
+Model check
+-----------
+
+``make check-model`` instantiates the block as its Liberty model in a small
+top, times it with the hand-off SDC, and compares each interface's setup slack
+at the slow corner and hold slack at the fast corner with the flat block's. On
+the layout of run ``closure-c7-outline`` every timed port agreed within the
+40 ps tolerance. The largest differences were on ``can_ready`` (32 ps at setup,
+17 ps at hold), where the flat timing credits the clock path that the port's
+reference register shares with the register behind the port, which a port
+delay can't carry. Every other interface agreed within 8 ps.
+``make check-model-fails`` shows the check failing on a copy of the slow model
+whose canceller ports are timed from ``clk_core``. The shift constraints are
+not model-checked.
+
+SRAM views
+==========
+
+The block's timing rests on the kit's own Liberty views of its two macros,
+used as shipped. We have not characterized them ourselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Macro
+     - Count
+     - Liberty corners in the kit
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 3
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -55 C)
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 6
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -55 C)
+
+The layout flow reads the slow and fast views, and sign-off reads all three.
+The slow views match the cells' slow corner. The cells' fast corner is at
+-40 C while the macros' fast views are at -55 C, so every macro figure at the
+fast corner, the hold at the macro pins among them, is an estimate for that
+corner. Power and drop at the typical corner use the typical views.
