@@ -57,6 +57,11 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/eco.tcl flow/
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call stamps,flow/final.tcl)
 	$(call run_stage,final)
 
+# The README's picture of the final layout, committed.
+picture: $(LAYOUT_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=640 $(LAYOUT_ENV) REPORT_DIR=doc/images $(OPENROAD) flow/picture.tcl \
+	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
 # The GDS merge reads its file list from final_stream.txt, which the final stage writes.
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamps,flow/gds.py)
 	klayout -zz -r flow/gds.py -rd stream=$(LAYOUT_DIR)/final_stream.txt -rd out=$@ \
@@ -123,7 +128,7 @@ test: bench place early check-floorplan check-floorplan-fails route-checks gatin
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: synth floorplan scan pdn place scan-stitch cts route eco final gds check-floorplan check-floorplan-fails early bench route-checks signoff test clean
+.PHONY: synth floorplan scan pdn place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails early bench route-checks signoff test clean
 
 # PROJECT CHECKS
 include scripts/checks.mk

@@ -6,5 +6,6 @@ foreach lef $lef_files {
 read_def $layout_dir/$::env(STAGE).def
 
 # The supply straps would hide the cells, so they are left out of the picture.
-save_image -width 1800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1800}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(REPORT_DIR)/$::env(STAGE).png

@@ -12,3 +12,10 @@ signoff-3-outline63,2026-12-22,aa01ac0,signoff,0.062,0,0.093,0,0,3742828
 signoff-4-clean,2026-12-22,42c3110,signoff,0.062,0,0.093,0,0,3742828
 gating-g5-slew10,2026-12-22,8c75905,signoff,0.125,0,0.031,0,0,
 gating-g5-slew30,2026-12-22,8c75905,signoff,0.271,0,0.048,0,0,
+closure-c1-testnets,2026-12-22,uncommitted,signoff,-0.141,-0.272,0.053,0,0,3778745
+closure-c2-eco,2026-12-22,uncommitted,signoff,-0.056,-0.056,0.037,0,0,3809645
+closure-c3-slack,2026-12-22,uncommitted,signoff slack,0.169,0,0.037,,,
+closure-c4-via20,2026-12-22,uncommitted,eco,0.136,0,0.103,0,0,
+closure-c5-via20-extraction,2026-12-22,uncommitted,eco,0.138,0,0.101,0,0,
+closure-c6-target265,2026-12-22,uncommitted,signoff,0.196,0,0.103,0,0,3802345
+closure-c7-outline,2026-12-22,30bbcd8,signoff,0.225,0,0.081,0,0,3791145
