@@ -19,3 +19,5 @@ closure-c4-via20,2026-12-22,uncommitted,eco,0.136,0,0.103,0,0,
 closure-c5-via20-extraction,2026-12-22,uncommitted,eco,0.138,0,0.101,0,0,
 closure-c6-target265,2026-12-22,uncommitted,signoff,0.196,0,0.103,0,0,3802345
 closure-c7-outline,2026-12-22,30bbcd8,signoff,0.225,0,0.081,0,0,3791145
+release-clean-rebuild,2026-12-22,bc3f814,signoff,0.225,0,0.081,0,0,3791145
+release-1.0,2026-12-22,0df013e,signoff release,0.225,0,0.081,0,0,3791145
