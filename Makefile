@@ -1,14 +1,35 @@
+# DESIGNS
+# sbr is release 1.0, two pipelines. sbr3 is the three-pipeline derivative of the same RTL:
+# make DESIGN=sbr3 TARGET builds and checks it in $(BUILD)/sbr3 with signoff/sbr3.toml.
+DESIGN ?= sbr
+ifeq ($(DESIGN),sbr)
+NUM_PIPES = 2
+DESIGN_JSON = design.json
+else ifeq ($(DESIGN),sbr3)
+NUM_PIPES = 3
+DESIGN_JSON = designs/sbr3.json
+else
+$(error DESIGN is sbr or sbr3, not '$(DESIGN)')
+endif
+LIMITS = signoff/$(DESIGN).limits.toml
+
 include scripts/stamps.mk
 include tools/tools.mk
 
 # LAYOUT
-LAYOUT_DIR = $(BUILD)/sbr/layout
+LAYOUT_DIR = $(BUILD)/$(DESIGN)/layout
 REPORT_DIR = $(LAYOUT_DIR)/reports
 FLOW_SHARED = flow/settings.tcl flow/stage.tcl flow/plan.tcl
 SHIFT_SDC = constraints/sbr_shift.sdc
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) REPORT_DIR=$(REPORT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+# The outline goal is the die_area_um2 goal of the design's own limits, or none where they set none.
+OUTLINE_GOAL := $(shell python3 scripts/outline_goal.py $(LIMITS))
+ifeq ($(OUTLINE_GOAL),)
+$(error the outline goal could not be read from $(LIMITS))
+endif
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) REPORT_DIR=$(REPORT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  OUTLINE_GOAL=$(OUTLINE_GOAL)
 OPENROAD = openroad -no_init -no_splash -exit
-SIGNOFF = signoff run signoff/sbr.toml
+SIGNOFF = signoff run signoff/$(DESIGN).toml
 
 # Each stage reads the checkpoint of the one before and writes its own.
 define run_stage
@@ -18,7 +39,7 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(call stamps,flow/floorplan.tcl $(FLOW_SHARED) $(FUNC_SDC))
+$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(call stamps,flow/floorplan.tcl $(FLOW_SHARED) $(FUNC_SDC) $(LIMITS))
 	$(call run_stage,floorplan)
 
 $(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/floorplan.odb $(call stamps,flow/scan.tcl)
@@ -85,7 +106,7 @@ check-floorplan: $(LAYOUT_DIR)/placed.odb
 # The check must fail on damaged copies: one with a buffer macro turned upside down,
 # one where a register that feeds a context macro's input registers has an asynchronous reset,
 # and one where a register that drives a macro pin has an asynchronous reset.
-DAMAGED_DIR = $(BUILD)/sbr/damaged
+DAMAGED_DIR = $(BUILD)/$(DESIGN)/damaged
 
 check-floorplan-fails: $(LAYOUT_DIR)/placed.odb
 	DEF=$(LAYOUT_DIR)/placed.def OUT_DIR=$(DAMAGED_DIR) $(LAYOUT_ENV) $(OPENROAD) scripts/damage_floorplan.tcl \
@@ -100,14 +121,14 @@ check-floorplan-fails: $(LAYOUT_DIR)/placed.odb
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.odb
-	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff/$(DESIGN)-early
 
 # A run with --only ends SIGNOFF PARTIAL even when a check fails, so the
 # verdict and every check line are read back: only PASS, N/A and pending
 # items may stand.
-signoff_only = $(SIGNOFF) --only $(1) --out $(BUILD)/signoff/$(2) > $(BUILD)/signoff/$(2).log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' $(BUILD)/signoff/$(2).log; \
-	test $$status -eq 0 && ! grep -Eq '^(FAIL|ERROR) |^SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/$(2).log
+signoff_only = $(SIGNOFF) --only $(1) --out $(BUILD)/signoff/$(DESIGN)-$(2) > $(BUILD)/signoff/$(DESIGN)-$(2).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' $(BUILD)/signoff/$(DESIGN)-$(2).log; \
+	test $$status -eq 0 && ! grep -Eq '^(FAIL|ERROR) |^SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/$(DESIGN)-$(2).log
 
 bench:
 	mkdir -p $(BUILD)/signoff

@@ -38,17 +38,26 @@ puts [format "core sizing: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0
   $cell_area $macro_area $core_area [expr {100 * $core_utilization}]]
 
 # OUTLINE GOAL
-# The core gives way where the die at 3:2 would pass the outline goal. The width w then solves
-# (w + 2 mx) (w / 1.5 + 2 my) = goal, and the snapping below rounds down to stay inside it.
-set goal_a [expr {1.0 / $aspect_ratio}]
-set goal_b [expr {2 * $core_margin_x / $aspect_ratio + 2 * $core_margin_y}]
-set goal_c [expr {4 * $core_margin_x * $core_margin_y - $max_die_area}]
-set goal_width [expr {(-$goal_b + sqrt($goal_b * $goal_b - 4 * $goal_a * $goal_c)) / (2 * $goal_a)}]
-set round_down [expr {$goal_width * $goal_width / $aspect_ratio < $core_area}]
-if {$round_down} {
-  set core_area [expr {$goal_width * $goal_width / $aspect_ratio}]
-  puts [format "core sizing: held to the outline goal, core %.0f um2 at %.1f%%" $core_area \
-    [expr {100 * ($cell_area * (1 + $tree_and_repair) + $macro_area) / $core_area}]]
+# Where the design's limits set one, the core gives way where the die at 3:2 would pass it. The width
+# w then solves (w + 2 mx) (w / 1.5 + 2 my) = goal, and the snapping below rounds down to stay inside it.
+if {![info exists ::env(OUTLINE_GOAL)]} {
+  error "OUTLINE_GOAL is not set: give the die_area_um2 goal in um2, or none"
+}
+set max_die_area $::env(OUTLINE_GOAL)
+set round_down 0
+if {$max_die_area ne "none"} {
+  set goal_a [expr {1.0 / $aspect_ratio}]
+  set goal_b [expr {2 * $core_margin_x / $aspect_ratio + 2 * $core_margin_y}]
+  set goal_c [expr {4 * $core_margin_x * $core_margin_y - $max_die_area}]
+  set goal_width [expr {(-$goal_b + sqrt($goal_b * $goal_b - 4 * $goal_a * $goal_c)) / (2 * $goal_a)}]
+  set round_down [expr {$goal_width * $goal_width / $aspect_ratio < $core_area}]
+  if {$round_down} {
+    set core_area [expr {$goal_width * $goal_width / $aspect_ratio}]
+    puts [format "core sizing: held to the outline goal, core %.0f um2 at %.1f%%" $core_area \
+      [expr {100 * ($cell_area * (1 + $tree_and_repair) + $macro_area) / $core_area}]]
+  }
+} else {
+  puts "core sizing: no outline goal in the design's limits"
 }
 
 lassign [master_size $buffer_macro] buffer_width buffer_height

@@ -30,7 +30,6 @@ set thread_count 8
 set site_name CoreSite
 set core_utilization 0.63
 set tree_and_repair 0.184        ;# cell area that the tree, repair and ECO add, measured on the first gated layout to pass sign-off
-set max_die_area 6070000.0       ;# um2, the specification's outline goal, which the core gives way to
 set aspect_ratio 1.5
 set core_margin_y 7.56           ;# 18 tracks
 set core_margin_x 11.52          ;# about 1.5 times the y margin, on the site grid, so the die stays 3:2

@@ -2,7 +2,7 @@ include tools/simulation.mk
 include scripts/gating.mk
 
 # SETTINGS
-CHECK_DIR = $(BUILD)/sbr/checks
+CHECK_DIR = $(BUILD)/$(DESIGN)/checks
 DAMAGED_CHECK_DIR = $(CHECK_DIR)/damaged
 CHECK_STAGE ?= final
 CHECK_DEF = $(LAYOUT_DIR)/$(CHECK_STAGE).def
@@ -18,7 +18,7 @@ CHECK_CLOCKS = $(if $(filter placed stitched,$(CHECK_STAGE)),ideal,propagated)
 
 # Sign-off extracts each corner apart (CORNER_*.spef, named by the kit's corners). Until it has run,
 # the router's extraction of the final database, scaled to each corner, serves.
-SIGNOFF_SPEF_DIR = $(BUILD)/signoff/sbr/parasitics
+SIGNOFF_SPEF_DIR = $(BUILD)/signoff/$(DESIGN)/parasitics
 check_spef = $(if $(filter placed stitched cts,$(CHECK_STAGE)),,$(or $(firstword $(wildcard $(SIGNOFF_SPEF_DIR)/$(1)_*.spef)),$(LAYOUT_DIR)/eco_$(1).spef))
 
 # TARGETS
@@ -34,7 +34,7 @@ TTI_OUT_LIMIT = 960
 UTILIZATION_BAND = 0.02
 ASPECT_TOLERANCE = 0.01
 # The workload run of the last whole sign-off run prints the throughput figures.
-BENCH_LOG ?= $(wildcard $(BUILD)/signoff/sbr/bench/run.test=workload.log)
+BENCH_LOG ?= $(wildcard $(BUILD)/signoff/$(DESIGN)/bench/run.test=workload.log)
 
 # The checks take the design as it stands and never rebuild it.
 require = for file in $(1); do test -f $$file || { echo "FAIL: $$file does not exist"; exit 2; }; done

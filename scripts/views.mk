@@ -1,5 +1,5 @@
 # SETTINGS
-VIEWS_DIR = $(BUILD)/sbr/views
+VIEWS_DIR = $(BUILD)/$(DESIGN)/views
 VIEW_CPUS ?= 8-11
 VIEW_THREADS = 4
 VIEW_PIN = taskset -c $(VIEW_CPUS)
