@@ -1,9 +1,8 @@
 # SETTINGS
-NUM_PIPES ?= 2
 BUILD ?= build
 TOOL_CPUS ?= 0-7
 TOOL_THREADS ?= 8
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FUNC_SDC ?= constraints/sbr_func.sdc
 KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -15,7 +14,7 @@ space := $(empty) $(empty)
 comma := ,
 
 # SYNTHESIS
-SYNTH_DIR = $(BUILD)/sbr/synth
+SYNTH_DIR = $(BUILD)/$(DESIGN)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 SYNTH_SDC = $(SYNTH_DIR)/synth.sdc
 
@@ -54,7 +53,7 @@ SIM = poppy sim
 # so it runs in the real build folder with the netlists one level below.
 # An x of the RTL matches nothing extra (golden_x: free), so a value that the RTL
 # leaves undefined and the netlist fixes shows as a difference.
-EQUIV_DIR = $(BUILD)/sbr
+EQUIV_DIR = $(BUILD)/$(DESIGN)
 EQUIV_JOB = $(EQUIV_DIR)/equiv.yaml
 
 # The job is written on every run, so it always holds the settings of the command line.
