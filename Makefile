@@ -19,7 +19,7 @@ include tools/tools.mk
 # LAYOUT
 LAYOUT_DIR = $(BUILD)/$(DESIGN)/layout
 REPORT_DIR = $(LAYOUT_DIR)/reports
-FLOW_SHARED = flow/settings.tcl flow/stage.tcl flow/plan.tcl
+FLOW_SHARED = flow/settings.tcl flow/stage.tcl flow/plan.tcl $(wildcard flow/$(DESIGN).tcl)
 SHIFT_SDC = constraints/sbr_shift.sdc
 # The outline goal is the die_area_um2 goal of the design's own limits, or none where they set none.
 OUTLINE_GOAL := $(shell python3 scripts/outline_goal.py $(LIMITS))
@@ -27,7 +27,7 @@ ifeq ($(OUTLINE_GOAL),)
 $(error the outline goal could not be read from $(LIMITS))
 endif
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) REPORT_DIR=$(REPORT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  OUTLINE_GOAL=$(OUTLINE_GOAL)
+  OUTLINE_GOAL=$(OUTLINE_GOAL) DESIGN=$(DESIGN)
 OPENROAD = openroad -no_init -no_splash -exit
 SIGNOFF = signoff run signoff/$(DESIGN).toml
 

@@ -87,6 +87,134 @@ if {$tree_style eq "trunk"} {
   set channel_y [expr {([lindex $strip_centres 0] + [lindex $strip_centres end]) / 2}]
   set root_location [list $pin_x [expr {$gate_y - 2 * $row_height}]]
 
+  # A band has tiles down each edge column and across its strip, and the strip tiles take the
+  # channel sinks too. The north strip has tiles across. No tile reaches over a macro.
+  proc sink_tile {x y} {
+    global band_box middle_x row_left row_right macro_halo core_left core_right side_span tap_tile
+    set side [expr {$x < $middle_x ? 0 : 1}]
+    dict for {band box} $band_box {
+      lassign $box bottom top
+      if {$y >= $bottom && ($y < $top || $band eq "north")} {
+        break
+      }
+    }
+    if {$band ne "north" && $x < $row_left - $macro_halo} {
+      set left $core_left
+      set right [expr {$row_left - $macro_halo}]
+      set part west
+    } elseif {$band ne "north" && $x > $row_right + $macro_halo} {
+      set left [expr {$row_right + $macro_halo}]
+      set right $core_right
+      set part east
+    } else {
+      lassign [lindex $side_span $side] left right
+      set part strip
+    }
+    set columns [expr {int(ceil(($right - $left) / $tap_tile))}]
+    set column [expr {min($columns - 1, int(($x - $left) / (($right - $left) / $columns)))}]
+    set row 0
+    if {$part ne "strip"} {
+      set rows [expr {int(ceil(($top - $bottom) / $tap_tile))}]
+      set row [expr {min($rows - 1, int(($y - $bottom) / (($top - $bottom) / $rows)))}]
+    }
+    return $band.$side.$part$column.$row
+  }
+
+  # GATE CLONES
+  # A bank gate whose registers lie far apart gets a clone in each tile that holds enough of them,
+  # placed among them. Its leaf tree then stays inside the tile, instead of running across the die
+  # from wherever the one gate was placed.
+  if {$clone_gates_by_tile} {
+    set clones 0
+    foreach inst [$block getInsts] {
+      if {![is_bank_gate $inst]} {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+      set groups [dict create]
+      set sink_xs {}
+      set sink_ys {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [pin_location $iterm] x y
+          lappend sink_xs $x
+          lappend sink_ys $y
+          dict lappend groups [sink_tile $x $y] $iterm
+        }
+      }
+      if {[llength $sink_xs] == 0} {
+        continue
+      }
+      set span [expr {[tcl::mathfunc::max {*}$sink_xs] - [tcl::mathfunc::min {*}$sink_xs] + \
+        [tcl::mathfunc::max {*}$sink_ys] - [tcl::mathfunc::min {*}$sink_ys]}]
+      if {[dict size $groups] < 2 || $span < $clone_min_span} {
+        # The placer can leave a gate by the logic of its enable, far from its registers.
+        lassign [centroid [lsearch -all -inline -not [concat {*}[dict values $groups]] {}]] x y
+        $inst setLocation [expr {round($x * [[ord::get_db_tech] getDbUnitsPerMicron])}] \
+          [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+        continue
+      }
+
+      # A small group joins the group with the nearest centroid where that is near. The largest
+      # group stays on the gate, which moves among its registers too.
+      set order [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} \
+        [lmap {tile pins} $groups {list $tile $pins}]]
+      set kept {}
+      foreach entry $order {
+        lassign $entry tile pins
+        if {[llength $pins] >= $clone_min_sinks || [llength $kept] == 0} {
+          lappend kept [list $tile $pins]
+          continue
+        }
+        lassign [centroid $pins] x y
+        set nearest 0
+        set nearest_distance ""
+        for {set index 0} {$index < [llength $kept]} {incr index} {
+          lassign [centroid [lindex $kept $index 1]] other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$nearest_distance eq "" || $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+          }
+        }
+        if {$nearest_distance > $clone_merge_distance} {
+          lappend kept [list $tile $pins]
+          continue
+        }
+        lset kept $nearest 1 [concat [lindex $kept $nearest 1] $pins]
+      }
+      lassign [centroid [lindex $kept 0 1]] x y
+      $inst setLocation [expr {round($x * [[ord::get_db_tech] getDbUnitsPerMicron])}] \
+        [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+      set index 0
+      foreach entry [lrange $kept 1 end] {
+        lassign $entry tile pins
+        incr index
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$iterm isInputSignal]} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+          }
+        }
+        set net [odb::dbNet_create $block [$inst getName]_clone${index}_gclk]
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        lassign [centroid $pins] x y
+        $clone setLocation [expr {round($x * [[ord::get_db_tech] getDbUnitsPerMicron])}] \
+          [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+        $clone setPlacementStatus PLACED
+        incr clones
+      }
+    }
+    global_connect
+    detailed_placement
+    puts "gate clones: $clones"
+  }
+
   # PORT BUFFER
   set gate_pins [lmap clock $ratio_clocks {[$block findInst $clock_root($clock)] findITerm CLK}]
   trunk_buffer $trunk_buffer_cell $gate_pins [list $pin_x [expr {$gate_y + $row_height}]] clk_core_trunk_port
@@ -110,37 +238,11 @@ if {$tree_style eq "trunk"} {
         lappend macro_pins [list $iterm $side [expr {$y >= $north_bottom ? "north" : "channel"}]]
         continue
       }
-      dict for {band box} $band_box {
-        lassign $box bottom top
-        if {$y >= $bottom && ($y < $top || $band eq "north")} {
-          break
-        }
-      }
-      # A band has tiles down each edge column and across its strip, and the strip tiles take the
-      # channel sinks too. The north strip has tiles across. No tile reaches over a macro.
-      if {$band ne "north" && $x < $row_left - $macro_halo} {
-        set left $core_left
-        set right [expr {$row_left - $macro_halo}]
-        set part west
-      } elseif {$band ne "north" && $x > $row_right + $macro_halo} {
-        set left [expr {$row_right + $macro_halo}]
-        set right $core_right
-        set part east
-      } else {
-        lassign [lindex $side_span $side] left right
-        set part strip
-      }
-      set columns [expr {int(ceil(($right - $left) / $tap_tile))}]
-      set column [expr {min($columns - 1, int(($x - $left) / (($right - $left) / $columns)))}]
-      set row 0
-      if {$part ne "strip"} {
-        set rows [expr {int(ceil(($top - $bottom) / $tap_tile))}]
-        set row [expr {min($rows - 1, int(($y - $bottom) / (($top - $bottom) / $rows)))}]
-      }
+      set tile [sink_tile $x $y]
       # Bank gates get a tap of their own in each tile, so that their clock pins come early by the
       # delay of the gate and its leaf tree, instead of at the time of the tile's plain registers.
       set kind [expr {[is_bank_gate [$iterm getInst]] ? "gates" : "flops"}]
-      dict lappend tiles $band.$side.$part$column.$row.$kind $iterm
+      dict lappend tiles $tile.$kind $iterm
     }
 
     # Tiles with few sinks join the nearest full tile of their band side, which saves pads.
@@ -172,6 +274,7 @@ if {$tree_style eq "trunk"} {
 
     # TAPS
     set loads [dict create]
+    set groups [dict create]
     dict for {tile pins} $tiles {
       lassign [split $tile .] band side
       lassign [centroid $pins] x y
@@ -184,6 +287,8 @@ if {$tree_style eq "trunk"} {
       set tap [trunk_buffer $tap_buffer $pins $location ${clock}_tap_$band]
       lappend taps [list $clock $tile flop $tap]
       dict lappend loads $band.$side [repeater_input $tap]
+      set group [expr {[string match *.strip* $tile] ? "strip" : "column"}]
+      dict lappend groups [expr {$band eq "north" ? "north.$side" : "$band.$side.$group"}] [repeater_input $tap]
     }
     foreach entry $macro_pins {
       lassign $entry iterm side level
@@ -193,10 +298,77 @@ if {$tree_style eq "trunk"} {
       set tap [trunk_buffer $tap_buffer [list $iterm] $location ${clock}_tap_macro]
       lappend taps [list $clock "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" macro $tap]
       dict lappend loads $level.$side [repeater_input $tap]
+      set group north.$side
+      dict for {band box} $band_box {
+        lassign $box bottom top
+        if {$band ne "north" && $y >= $bottom && $y < $top} {
+          set group $band.$side.macro
+        }
+      }
+      dict lappend groups $group [repeater_input $tap]
     }
 
     # TRUNK BUFFERS
     set root_loads {}
+    if {$num_pipes > 2} {
+      # Loads over the fanout limit are split into runs from west to east, each with a buffer.
+      proc fanout_groups {pins} {
+        global max_fanout_limit
+        set count [expr {int(ceil([llength $pins] / double($max_fanout_limit)))}]
+        set sorted [lsort -real -index 1 [lmap iterm $pins {list $iterm [lindex [pin_location $iterm] 0]}]]
+        set size [expr {int(ceil([llength $pins] / double($count)))}]
+        set result {}
+        for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+          lappend result [lmap entry [lrange $sorted $start [expr {$start + $size - 1}]] {lindex $entry 0}]
+        }
+        return $result
+      }
+
+      # With three bands one channel buffer would drive each band's strip buffer and its macro
+      # taps, more than the fanout limit. Each band side instead gets a buffer in the channel at
+      # its strip, which feeds a buffer for the strip tiles, one for the column tiles and one for
+      # the macro taps. The north taps get a buffer of their own. Every flop tap is then as many
+      # stages from the root as in two bands, and no run is repeated, because a buffer stage
+      # costs more than the wire it would shorten.
+      foreach side {0 1} {
+        set x [lindex $channel_x $side]
+        set top_loads {}
+        for {set p 0} {$p < $num_pipes} {incr p} {
+          set band_loads {}
+          foreach group {strip column macro} {
+            if {![dict exists $groups $p.$side.$group]} {
+              continue
+            }
+            foreach pins [fanout_groups [dict get $groups $p.$side.$group]] {
+              lassign [centroid $pins] group_x group_y
+              if {$group eq "strip"} {
+                set group_y [clamp $group_y {*}[dict get $strip $p]]
+              }
+              set buffer [trunk_buffer $trunk_buffer_cell $pins [list $group_x $group_y] ${clock}_trunk_$group$p.$side]
+              lappend band_loads [repeater_input $buffer]
+            }
+          }
+          if {[llength $band_loads] > 0} {
+            set band_buffer [trunk_buffer $trunk_buffer_cell $band_loads [list $x [dict get $strip_y $p]] \
+              ${clock}_trunk_band$p.$side]
+            lappend top_loads [repeater_input $band_buffer]
+          }
+        }
+        if {[dict exists $groups north.$side]} {
+          foreach pins [fanout_groups [dict get $groups north.$side]] {
+            lassign [centroid $pins] north_x
+            set north_buffer [trunk_buffer $trunk_buffer_cell $pins [list $north_x $north_y] ${clock}_trunk_north$side]
+            lappend top_loads [repeater_input $north_buffer]
+          }
+        }
+        if {[llength $top_loads] > 0} {
+          set top [trunk_buffer $trunk_buffer_cell $top_loads [list $x $north_y] ${clock}_trunk_top$side]
+          lappend root_loads [repeater_input $top]
+        }
+      }
+      trunk_buffer $trunk_buffer_cell $root_loads $root_location ${clock}_trunk_root
+      continue
+    }
     foreach side {0 1} {
       set x [lindex $channel_x $side]
       set channel_loads {}

@@ -91,6 +91,10 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_cluster_size 8
 set tree_max_skew 0.2
+set clone_gates_by_tile 0        ;# one bank gate a register bank, wherever its registers are
+set clone_min_span 400.0         ;# um, the spread of a gate's registers from which it is cloned by tile
+set clone_min_sinks 8
+set clone_merge_distance 250.0   ;# um, the farthest a small group of registers joins another group's clone
 set flop_insertion 2.65          ;# ns at the slow corner, for every ratio clock, up from 2.5 to lift the early taps to the late ones
 set macro_insertion 2.5          ;# early, because the SRAM inputs need more hold than the flops
 set insertion_tolerance 0.05
@@ -122,3 +126,12 @@ array set cut_resistance {
 # ECO
 set eco_setup_margin 0.1         ;# port paths read up to 0.09 ns later at sign-off, whose reference register differs
 set eco_hold_margin 0.05         ;# on extracted wires, where the hold margin of the global routes would only add cells
+
+# DESIGN SETTINGS
+# A design's own file (flow/DESIGN.tcl) changes what differs from the released two-pipeline block.
+if {[info exists ::env(DESIGN)]} {
+  set design_settings [file join [file dirname [info script]] $::env(DESIGN).tcl]
+  if {[file exists $design_settings]} {
+    source $design_settings
+  }
+}
