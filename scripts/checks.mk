@@ -11,6 +11,8 @@ CHECK_CPUS ?= 8-11
 CHECK_THREADS = 4
 CHECK_PIN = taskset -c $(CHECK_CPUS)
 PENDING = signoff/pending
+# Rows of the derivative's own checks are keyed sbr3/CHECK/ITEM, since a colon names a sign-off check.
+PENDING_PREFIX = $(if $(filter sbr,$(DESIGN)),,$(DESIGN)/)
 CHECK_PYTHON = python3 -B
 
 # Before the tree is built, clocks are ideal and parasitics are estimated from placement.
@@ -50,7 +52,7 @@ cross-domain:
 	mkdir -p $(CHECK_DIR)
 	$(call timing_run,cross_domain,slow,$(CHECK_CLOCKS),$(CHECK_SDC),$(CHECK_DIR)/cross_domain_slow.tsv)
 	$(call timing_run,cross_domain,fast,$(CHECK_CLOCKS),$(CHECK_SDC),$(CHECK_DIR)/cross_domain_fast.tsv)
-	$(CHECK_PYTHON) scripts/cross_domain.py --pending $(PENDING) --out $(CHECK_DIR)/cross_domain.rst \
+	$(CHECK_PYTHON) scripts/cross_domain.py --pending $(PENDING) --pending-prefix '$(PENDING_PREFIX)' --out $(CHECK_DIR)/cross_domain.rst \
 	  $(CHECK_DIR)/cross_domain_slow.tsv $(CHECK_DIR)/cross_domain_fast.tsv
 
 # A false path between clk_half and clk_quarter removes paths that the design holds.
@@ -60,7 +62,7 @@ cross-domain-fails:
 	cp $(CHECK_SDC) $(DAMAGED_CHECK_DIR)/false_path.sdc
 	echo 'set_false_path -from [get_clocks clk_half] -to [get_clocks clk_quarter]' >> $(DAMAGED_CHECK_DIR)/false_path.sdc
 	$(call timing_run,cross_domain,slow,$(CHECK_CLOCKS),$(DAMAGED_CHECK_DIR)/false_path.sdc,$(DAMAGED_CHECK_DIR)/cross_domain_slow.tsv)
-	if $(CHECK_PYTHON) scripts/cross_domain.py --pending $(PENDING) --out $(DAMAGED_CHECK_DIR)/cross_domain.rst \
+	if $(CHECK_PYTHON) scripts/cross_domain.py --pending $(PENDING) --pending-prefix '$(PENDING_PREFIX)' --out $(DAMAGED_CHECK_DIR)/cross_domain.rst \
 	  $(DAMAGED_CHECK_DIR)/cross_domain_slow.tsv > $(DAMAGED_CHECK_DIR)/cross_domain.log; then \
 	  echo "cross-domain report passed an SDC with a false path between clk_half and clk_quarter"; exit 1; fi
 	grep 'clk_half -> clk_quarter: the design has paths, but none is timed for setup' $(DAMAGED_CHECK_DIR)/cross_domain.log
@@ -72,7 +74,7 @@ clock-arrival:
 	$(call timing_run,clock_arrival,slow,propagated,$(CHECK_SDC),$(CHECK_DIR)/clock_arrival_slow.tsv)
 	$(call timing_run,clock_arrival,fast,propagated,$(CHECK_SDC),$(CHECK_DIR)/clock_arrival_fast.tsv)
 	$(CHECK_PYTHON) scripts/clock_arrival.py --insertion-limit $(INSERTION_LIMIT_NS) --skew-limit $(SKEW_LIMIT_NS) \
-	  --pending $(PENDING) --out $(CHECK_DIR)/clock_arrival.rst --figures $(CHECK_DIR)/clock_figures.tsv \
+	  --pending $(PENDING) --pending-prefix '$(PENDING_PREFIX)' --out $(CHECK_DIR)/clock_arrival.rst --figures $(CHECK_DIR)/clock_figures.tsv \
 	  $(CHECK_DIR)/clock_arrival_slow.tsv $(CHECK_DIR)/clock_arrival_fast.tsv
 
 # The copy of the SDC lacks the clk_quarter definition that the rest of it uses.
@@ -90,7 +92,7 @@ CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(KIT_LIB)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 TARGET_LIMITS = --utilization $(UTILIZATION) --utilization-band $(UTILIZATION_BAND) --aspect $(ASPECT) \
   --aspect-tolerance $(ASPECT_TOLERANCE) --insertion-limit $(INSERTION_LIMIT_NS) --skew-limit $(SKEW_LIMIT_NS) \
-  --tti-in-limit $(TTI_IN_LIMIT) --tti-out-limit $(TTI_OUT_LIMIT) --pending $(PENDING)
+  --tti-in-limit $(TTI_IN_LIMIT) --tti-out-limit $(TTI_OUT_LIMIT) --pending $(PENDING) --pending-prefix '$(PENDING_PREFIX)'
 
 targets:
 	$(call require,$(CHECK_DEF))

@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--insertion-limit", type=float, required=True)
     parser.add_argument("--skew-limit", type=float, required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending-prefix", default="", help="key prefix of a derivative's rows, such as sbr3/")
     parser.add_argument("--out", required=True)
     parser.add_argument("--figures", help="figures of the judged corner, for the targets table")
     parser.add_argument("corners", nargs="+", help="per-corner arrival lists")
@@ -52,7 +53,7 @@ def main():
     names = [header["corner"] for header, _ in corners]
     if JUDGED_CORNER not in names:
         raise CannotRun(f"no {JUDGED_CORNER} corner among {', '.join(args.corners)}")
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.pending_prefix)
     text = ["Clock arrival", "=============", ""]
     first = corners[0][0]
     text += [

@@ -67,6 +67,7 @@ def slack_cell(slack, check, structural, excepted):
 def main():
     parser = argparse.ArgumentParser(description="Cross-domain timing table from one report per corner.")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending-prefix", default="", help="key prefix of a derivative's rows, such as sbr3/")
     parser.add_argument("--out", required=True)
     parser.add_argument("corners", nargs="+", help="per-corner reports, slow first")
     args = parser.parse_args()
@@ -75,7 +76,7 @@ def main():
     for path in args.corners:
         corners.append(read_corner(path))
     names = [header["corner"] for header, _, _ in corners]
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.pending_prefix)
     failures = []
     rows = []
     for launch in CLOCKS:

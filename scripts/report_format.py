@@ -1,13 +1,18 @@
 import fnmatch
 import os
+import re
 
 
 class CannotRun(Exception):
     pass
 
 
-def read_pending(path):
-    """Keys of the pending list that belong to the project's own checks (no colon)."""
+def read_pending(path, prefix=""):
+    """Keys of the pending list that belong to the project's own checks (no colon).
+
+    A derivative's rows carry its name as a prefix (sbr3/targets/insertion), which is taken off.
+    Rows of the released design have none.
+    """
     if not path or not os.path.exists(path):
         return []
     keys = []
@@ -17,7 +22,13 @@ def read_pending(path):
             if not text or text.startswith("#"):
                 continue
             key = text.split()[0]
-            if ":" not in key:
+            if ":" in key:
+                continue
+            derivative = re.match(r"^(sbr\d+)/", key)
+            if prefix:
+                if key.startswith(prefix):
+                    keys.append(key[len(prefix):])
+            elif not derivative:
                 keys.append(key)
     return keys
 

@@ -153,6 +153,7 @@ def main():
     parser.add_argument("--tti-in-limit", type=int, required=True)
     parser.add_argument("--tti-out-limit", type=int, required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending-prefix", default="", help="key prefix of a derivative's rows, such as sbr3/")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -211,7 +212,7 @@ def main():
         for name in ("tti_in_cycles", "tti_out_cycles"):
             judge(f"throughput/{name}", "", "not measured", None, "no bench log given")
 
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.pending_prefix)
     table = []
     failures = 0
     open_rows = 0
