@@ -78,9 +78,13 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/eco.tcl flow/
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call stamps,flow/final.tcl)
 	$(call run_stage,final)
 
-# The README's picture of the final layout, committed.
+# The README's picture of the final layout, committed: doc/images/final.png for sbr and
+# doc/images/sbr3/final.png for the derivative.
+PICTURE_DIR = doc/images$(if $(filter sbr,$(DESIGN)),,/$(DESIGN))
+
 picture: $(LAYOUT_DIR)/final.odb
-	QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=640 $(LAYOUT_ENV) REPORT_DIR=doc/images $(OPENROAD) flow/picture.tcl \
+	mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=640 $(LAYOUT_ENV) REPORT_DIR=$(PICTURE_DIR) $(OPENROAD) flow/picture.tcl \
 	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # The GDS merge reads its file list from final_stream.txt, which the final stage writes.

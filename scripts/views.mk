@@ -82,9 +82,12 @@ VIEW_FILES = $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(VIEW_TOP).v $(VIEWS_DIR)/$(V
 views: $(VIEW_FILES)
 
 # The abstract and the models are committed for the chip team.
+# Those of the derivative stand in views/sbr3.
+COMMITTED_VIEWS = views$(if $(filter sbr,$(DESIGN)),,/$(DESIGN))
+
 views-update: $(VIEWS_DIR)/$(VIEW_TOP).lef $(VIEWS_DIR)/$(VIEW_TOP)_slow.lib $(VIEWS_DIR)/$(VIEW_TOP)_fast.lib
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
 
 # MODEL CHECK
 # The models in a top of their own, timed with the hand-off SDC, against the
@@ -149,6 +152,6 @@ check-model-fails: $(MODEL_CHECK_DIR)/flat_slow.tsv $(MODEL_CHECK_DIR)/flat_fast
 # PIN TABLE
 # The integration notes include the table, which is committed.
 pin-table: $(LAYOUT_DIR)/final.def
-	python3 -B scripts/pin_table.py $< --out doc/pins.rst
+	python3 -B scripts/pin_table.py $< --out doc/$(if $(filter sbr,$(DESIGN)),,$(DESIGN)_)pins.rst
 
 .PHONY: pin-table
