@@ -86,6 +86,14 @@ clock-arrival-fails:
 	  echo "clock arrival report ran without the clk_quarter definition"; exit 1; fi
 	grep 'clock arrival report: could not run' $(DAMAGED_CHECK_DIR)/clock_arrival_slow.log
 
+# TRUNK STAGES
+# The stages from the clock port to the latest register of each clock, at the slow corner.
+trunk-stages:
+	$(call require,$(CHECK_DEF))
+	mkdir -p $(CHECK_DIR)
+	$(call timing_run,trunk_stages,slow,propagated,$(CHECK_SDC),$(CHECK_DIR)/trunk_stages_slow.tsv)
+	column -t -s '	' $(CHECK_DIR)/trunk_stages_slow.tsv
+
 # TARGETS
 CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(KIT_LIB)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
@@ -203,4 +211,4 @@ checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable
 checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails
 
 .PHONY: scan-enable scan-enable-fails cross-domain cross-domain-fails clock-arrival clock-arrival-fails targets targets-fails \
-  scan-shift scan-shift-fails reset-x reset-x-fails checks checks-fails
+  scan-shift scan-shift-fails reset-x reset-x-fails trunk-stages checks checks-fails
