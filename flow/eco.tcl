@@ -17,6 +17,48 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Repairs read the extracted wires and estimate only the nets that they change.
 global_route -start_incremental
+
+# TAP BALANCE
+# The tree stage balances the taps on global routes, which read the long trunk runs slower than
+# extraction does. Taps that are early on the extracted wires get pad buffers in front here,
+# up to their target.
+if {$eco_balance_taps} {
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clk_(core|half|quarter)_tap_|hclk_tap)} [$inst getName]]} {
+      continue
+    }
+    set target [expr {[string match *_tap_macro* [$inst getName]] ? $macro_insertion : $flop_insertion}]
+    set arrival [lindex [tap_arrival $inst] 1]
+    set input [repeater_input $inst]
+    set pin [sta::find_pin [$inst getName]/[[$input getMTerm] getName]]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set pad_delay $pad_delay_estimate
+    if {$driver ne "" && [string match *_pad* [$driver getName]]} {
+      set driver_input [repeater_input $driver]
+      set pad_delay [expr {[get_property $pin arrival_max_rise] - \
+        [get_property [sta::find_pin [$driver getName]/[[$driver_input getMTerm] getName]] arrival_max_rise]}]
+    }
+    set count [expr {int(($target - $arrival) / $pad_delay)}]
+    if {$count < 1} {
+      continue
+    }
+    set box [$input getBBox]
+    set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set name [lindex [regexp -inline {^(clk_(core|half|quarter)|hclk)} [$inst getName]] 0]_pad
+      insert_buffer -buffer_cell $tree_pad_buffer -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
+    }
+    puts [format "eco balance %s: %.3f ns, %d pads" [$inst getName] $arrival $count]
+    incr padded $count
+  }
+  puts "eco balance: $padded pads"
+}
 with_test_nets_free {repair_design -slew_margin $slew_margin}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

@@ -6,8 +6,34 @@ load_checkpoint pdn
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
+# RESET SYNCHRONIZER
+# The placer draws the synchronizer towards the middle of the reset tree that it drives, and
+# on the three-band die that left 1.4 mm between the pin and the first stages, which the
+# pin's budget does not cover. The flops are placed in a row right under the pin instead.
+if {$reset_sync_at_pin} {
+  set block [ord::get_db_block]
+  set pin_box [[lindex [[$block findBTerm rst_core_n] getBPins] 0] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set sync_y [expr {[microns [[$block getCoreArea] yMax]] - $reset_sync_rows_below_top * $row_height}]
+  set offset 0.0
+  foreach inst [$block getInsts] {
+    if {[string match {u_clkgen.u_reset_sync.*} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      place_inst -name [$inst getName] -location [list [snap [expr {$pin_x + $offset}] $track_pitch_x 0] $sync_y] -status FIRM
+      set offset [expr {$offset + [microns [[$inst getMaster] getWidth]] + $track_pitch_x}]
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed 1
+if {$reset_sync_at_pin} {
+  foreach inst [$block getInsts] {
+    if {[string match {u_clkgen.u_reset_sync.*} [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 # REPAIR
 # Setup is repaired here too because the gather's write selects fan out across the strip and both

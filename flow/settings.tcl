@@ -69,6 +69,8 @@ set macro_strap_pitch 20.0
 
 # PLACEMENT
 set place_density 0.60
+set reset_sync_at_pin 0          ;# the placer places the core reset synchronizer
+set reset_sync_rows_below_top 10
 set max_region_density 0.65
 set max_utilization 0.70
 
@@ -125,6 +127,8 @@ array set cut_resistance {
 
 # ECO
 set eco_setup_margin 0.1         ;# port paths read up to 0.09 ns later at sign-off, whose reference register differs
+set eco_balance_taps 0            ;# taps stay as the tree stage balanced them on global routes
+set pad_delay_estimate 0.10      ;# ns, one pad buffer on extracted wires at the slow corner
 set eco_hold_margin 0.05         ;# on extracted wires, where the hold margin of the global routes would only add cells
 
 # DESIGN SETTINGS
