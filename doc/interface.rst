@@ -7,7 +7,7 @@ edge and drives one canceller stream on clk_quarter at the east edge. Software
 sets up the HARQ contexts through an AHB-Lite slave on hclk at the north edge.
 Bus ports carry the P pipelines side by side, and pipeline p uses the p-th
 slice (``dec_llr[36p+35:36p]``, ``can_tag[8p+7:8p]`` and so on). P is
-``NUM_PIPES``, 2 in the built design.
+``NUM_PIPES``, 2 in ``sbr`` and 3 in its derivative ``sbr3``.
 
 The processing that turns a TTI's beats into its chips is given in the
 specification. This document gives what is seen at the ports and registers.
@@ -274,7 +274,7 @@ Address map
      - ID
      - RO
      - hclk
-     - 0x5342_5200 + NUM_PIPES (0x5342_5202 as built)
+     - 0x5342_5200 + NUM_PIPES (0x5342_5202 in sbr, 0x5342_5203 in sbr3)
    * - 0x0004
      - STATUS
      - RO
@@ -457,8 +457,11 @@ Where requests meet
      - The fetch goes first. The AHB access waits one cycle for each fetch
        ahead of it.
    * - Pipelines fetch in the same cycle.
-     - They are served one a cycle in pipeline order, lowest index first. Each
-       gets the context of its tag, and two pipelines can fetch the same tag.
+     - They are served one a cycle in pipeline order, lowest index first. A
+       fetch waits one cycle for each lower pipeline served ahead of it. When
+       all pipelines fetch together, the highest waits NUM_PIPES - 1 cycles,
+       one in sbr and two in sbr3. Each gets the context of its tag, and two
+       pipelines can fetch the same tag.
    * - An AHB write to a context and a fetch of that context are close
        together.
      - The order is free. The fetch reads all three words at once and sees
@@ -527,8 +530,14 @@ At a core reset all TTIs in flight are dropped and not counted.
 ``can_valid`` falls as the reset is asserted, and the canceller can be left
 with fewer than 960 beats of the TTI it was receiving. It must discard that
 TTI, which is simplest when it shares ``rst_core_n``. The decoder starts again
-with a TTI's first beat. After the release both halves are free, the dividers
-restart in phase, and ``core_ready`` returns a few cycles later.
+with a TTI's first beat. After the release both halves are free and
+``core_ready`` returns a few cycles later.
+
+The dividers restart in phase with the release. Counting the first clk_core
+rising edge that samples ``rst_core_n`` high as edge 1, clk_quarter first rises
+at edge 6, after two edges in the reset synchronizer and four in the divider.
+``can_phase`` is high in the clk_core cycle that begins at edge 6, so a
+canceller that shares ``rst_core_n`` can start its own clk_quarter there.
 
 An ``hresetn`` alone leaves the pipelines running. For four hclk cycles after
 its release the slave reads the acknowledge as high, and then it waits until

@@ -83,6 +83,11 @@ reason = "an AHB-Lite slave treats IDLE and BUSY alike and NONSEQ and SEQ alike,
 patch = "tests/faults/quarter_gate_late.patch"
 fails = "bench"
 
+# dividers restarting two cycles early after a core reset
+[[fault]]
+patch = "tests/faults/quarter_phase_reset.patch"
+fails = "bench"
+
 # context reset bypassing its synchronizer
 [[fault]]
 patch = "tests/faults/context_reset_from_pin.patch"
