@@ -130,7 +130,8 @@ early: $(LAYOUT_DIR)/placed.odb
 # A run with --only ends SIGNOFF PARTIAL even when a check fails, so the
 # verdict and every check line are read back: only PASS, N/A and pending
 # items may stand.
-signoff_only = $(SIGNOFF) --only $(1) --out $(BUILD)/signoff/$(DESIGN)-$(2) > $(BUILD)/signoff/$(DESIGN)-$(2).log 2>&1; \
+SIGNOFF_PIN ?=
+signoff_only = $(SIGNOFF_PIN) $(SIGNOFF) --only $(1) --out $(BUILD)/signoff/$(DESIGN)-$(2) > $(BUILD)/signoff/$(DESIGN)-$(2).log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' $(BUILD)/signoff/$(DESIGN)-$(2).log; \
 	test $$status -eq 0 && ! grep -Eq '^(FAIL|ERROR) |^SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/$(DESIGN)-$(2).log
 
@@ -148,12 +149,33 @@ signoff: gds views
 	status=0; $(SIGNOFF) || status=1; $(MAKE) -k checks check-model || status=1; exit $$status
 
 # CI
-test: bench place early check-floorplan check-floorplan-fails route-checks gating gating-fails equiv-final
+# Both designs run side by side, each pinned to CPUs of its own, and the flow keeps its fixed
+# thread count on either. Each design's log is printed when it ends.
+CI_CPUS_sbr = 0-6
+CI_CPUS_sbr3 = 7-14
+CI_DESIGNS = sbr sbr3
+
+test:
+	mkdir -p $(BUILD)
+	for design in $(CI_DESIGNS); do \
+	  $(MAKE) --no-print-directory test-$$design > $(BUILD)/test-$$design.log 2>&1 & \
+	  echo $$! > $(BUILD)/test-$$design.pid; \
+	done; \
+	status=0; for design in $(CI_DESIGNS); do \
+	  wait $$(cat $(BUILD)/test-$$design.pid) || { status=1; echo "CI: $$design FAILED"; }; \
+	  echo "==== $$design"; cat $(BUILD)/test-$$design.log; \
+	done; exit $$status
+
+test-%:
+	$(MAKE) --no-print-directory DESIGN=$* TOOL_CPUS=$(CI_CPUS_$*) CHECK_CPUS=$(CI_CPUS_$*) \
+	  SIGNOFF_PIN='taskset -c $(CI_CPUS_$*)' design-test
+
+design-test: bench place early check-floorplan check-floorplan-fails route-checks gating gating-fails equiv-final
 
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: synth floorplan scan pdn place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails early bench route-checks signoff test clean
+.PHONY: synth floorplan scan pdn place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails early bench route-checks signoff test design-test clean
 
 # PROJECT CHECKS
 include scripts/checks.mk
