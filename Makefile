@@ -170,7 +170,8 @@ test-%:
 	$(MAKE) --no-print-directory DESIGN=$* TOOL_CPUS=$(CI_CPUS_$*) CHECK_CPUS=$(CI_CPUS_$*) \
 	  SIGNOFF_PIN='taskset -c $(CI_CPUS_$*)' design-test
 
-design-test: bench place early check-floorplan check-floorplan-fails route-checks gating gating-fails equiv-final
+design-test: bench place early check-floorplan check-floorplan-fails route-checks gating gating-fails equiv-final \
+  $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -43,7 +43,8 @@ proc write_port_slacks {file check delay} {
     set clocks {}
     foreach side {startpoint_clock endpoint_clock} {
       set clock [get_property $worst $side]
-      lappend clocks [expr {$clock eq "" ? "-" : [get_name $clock]}]
+      # A path from an unclocked start gives the clock as NULL rather than empty.
+      lappend clocks [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
     }
     puts $channel [join [list $name $check [format %.4f [get_property $worst slack]] {*}$clocks] \t]
     incr timed

@@ -207,8 +207,20 @@ scan-enable-fails:
 	  echo "scan enable timing passed a scan_en that changes 39 ns into the shift cycle"; exit 1; fi
 	grep -m 1 '^FAIL: slow setup fall: .* SCE pins miss' $(DAMAGED_CHECK_DIR)/scan_enable.log
 
+# GATE CLONES
+# The copy has the GATE pin of the first gate clone moved to the net of its SCE pin, so the
+# clone check that comes before the equivalence proof must refuse to merge it.
+gate-clones-fails: $(LAYOUT_DIR)/final.v
+	mkdir -p $(DAMAGED_CHECK_DIR)
+	perl -0p -e 's{(_clone\d+\s*\(\.GATE\()([^()]*?)(\),\s*\.SCE\()([^()]*?)(\))}{$$1$$4$$3$$4$$5} or die "no gate clone\n"' \
+	  $< > $(DAMAGED_CHECK_DIR)/moved_gate.v
+	if $(CHECK_PYTHON) scripts/merge_gate_clones.py $(DAMAGED_CHECK_DIR)/moved_gate.v --out $(DAMAGED_CHECK_DIR)/moved_gate_merged.v \
+	  > $(DAMAGED_CHECK_DIR)/moved_gate.log; then echo "clone check merged a clone whose GATE was moved"; exit 1; fi
+	grep -m 1 '^FAIL: .*_clone[0-9]*: GATE comes from' $(DAMAGED_CHECK_DIR)/moved_gate.log
+
 checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable
-checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails
+checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails \
+  $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
 
 .PHONY: scan-enable scan-enable-fails cross-domain cross-domain-fails clock-arrival clock-arrival-fails targets targets-fails \
-  scan-shift scan-shift-fails reset-x reset-x-fails trunk-stages checks checks-fails
+  scan-shift scan-shift-fails reset-x reset-x-fails trunk-stages gate-clones-fails checks checks-fails
