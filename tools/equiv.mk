@@ -23,8 +23,16 @@ $(FINAL_EQUIV_DIR)/final.v: $(FINAL_NETLIST)
 	  $< > $@.partial
 	mv $@.partial $@
 
+# Bank gate clones of the tree stage (sbr3) are merged back into their gates, once each clone is
+# shown to be its gate's cell with inputs from the same nets through buffers. Left in, they have no
+# partner in the reference, and the search ended without an answer after 1,553 s on the first
+# sbr3 layout. The merged copy was proved in about a minute. sbr has no clones.
+$(FINAL_EQUIV_DIR)/merged.v: $(FINAL_EQUIV_DIR)/final.v $(call stamps,scripts/merge_gate_clones.py)
+	python3 -B scripts/merge_gate_clones.py $< --out $@.partial
+	mv $@.partial $@
+
 # The damaged copy has an inverter between the D pin of one gather register and its net.
-$(FINAL_EQUIV_DIR)/damaged.v: $(FINAL_EQUIV_DIR)/final.v
+$(FINAL_EQUIV_DIR)/damaged.v: $(FINAL_EQUIV_DIR)/merged.v
 	REGISTER='$(DAMAGED_REGISTER)' perl -0p \
 	  -e 's{(\\\Q$$ENV{REGISTER}\E\S*\s*\([^;]*?\.D\()\s*([^()]+?)\s*\)}{$$1damaged_d)} or die "no D pin on $$ENV{REGISTER}\n";' \
 	  -e 'my $$net = $$2;' \
@@ -56,8 +64,8 @@ final_equiv_job = printf '%s\n' \
   "threads: $(TOOL_THREADS)" \
   "budget_wall_s: 1800" > $(EQUIV_DIR)/$(2).yaml
 
-equiv-final: $(FINAL_REFERENCE) $(FINAL_EQUIV_DIR)/final.v
-	$(call final_equiv_job,final.v,equiv_final)
+equiv-final: $(FINAL_REFERENCE) $(FINAL_EQUIV_DIR)/merged.v
+	$(call final_equiv_job,merged.v,equiv_final)
 	cd $(realpath $(EQUIV_DIR)) && $(PIN) eqcheck --config equiv_final.yaml > equiv_final.out 2>&1; \
 	  status=$$?; grep 'Verdict' equiv_final.log || tail -n 20 equiv_final.out; \
 	  echo "equivalence of the routed netlist: exit $$status"; exit $$status
