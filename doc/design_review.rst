@@ -7,7 +7,8 @@ The review worked concrete cases through the plan and its budgets and reported
 only faults that it could show with a failing case. Rows R1 to R8 and m1 to m5
 are its findings. Rows C1 to C4 are cases found later by reading the plan. Rows G1 to G4 come
 from the same kind of review of the clock-gating plan, made before the gates
-went into the RTL. Each
+went into the RTL. Rows D1 to D3 come from the review of the three-pipeline
+derivative's plan, made before its layout. Each
 held against the plan as first written and is settled in the specification.
 
 A run given by plusargs is a run of the top-level testbench, as listed in the
@@ -239,6 +240,41 @@ covers it yet.
      - Table completed. The gating check lists the ungated registers by unit
        from the netlists.
      - ``make gating`` (passing)
+   * - D1 trunk over the fanout limit
+     - With three bands each channel-middle buffer of the trunk drives the
+       three band strip buffers and six macro taps, nine loads against the
+       library's limit of eight, and the tree stage stops. Seven flop tiles a
+       band side can push a strip buffer over eight too.
+     - serious
+     - Each side runs from its top buffer to a buffer a band, which drives a
+       buffer for the strip tiles, one for the column tiles and one for the
+       macro taps. The north taps have a buffer of their own, and a group over
+       eight loads is split. Every flop tap keeps the five stages of ``sbr``.
+     - The tree stage of ``sbr3``, which stops on a trunk net over eight loads
+       (none in ``route-sbr3-pass3``), and sign-off's fanout check (passing
+       in ``signoff-sbr3-pass3``)
+   * - D2 late end over the insertion limit
+     - The latest ``sbr`` register is at its natural arrival (2.982 ns), and
+       balancing pads only early taps. The longer runs and the stage of D1
+       add about 0.2 ns: about 3.2 ns against 3.0 ns, and a spread of about
+       0.7 ns.
+     - serious
+     - The farthest tap is budgeted from ``sbr``'s extracted stage delays to
+       2.85 ns. Repeating the runs every 0.5 mm costs more stages than wire,
+       so the runs are not repeated. The leaf trees behind bank gates were
+       the larger part, and the gates are moved to their registers and cloned
+       by tile. Taps are balanced again on extracted wires in the ECO stage.
+     - Trial trees ``tree-sbr3-trial1`` to ``tree-sbr3-trial3``, and
+       ``make clock-arrival`` on sign-off's parasitics (3.019 ns on the first
+       pass, 2.926 ns and a spread of 0.482 ns on the third, passing)
+   * - D3 derivative held to the outline of ``sbr``
+     - The flow held the core to 6,070,000 um2, which would put ``sbr3`` at
+       about 70% with logic strips under their 272 um minimum.
+     - minor
+     - The outline goal is read from each design's own limits, and ``sbr3``
+       has none. Its core is sized at 63% at 3:2.
+     - ``make DESIGN=sbr3 check-floorplan`` on the placed design (passing,
+       59.2%, every region under 65%) and ``make DESIGN=sbr3 targets``
 
 The review also worked through the following and found that they hold: the
 macro sizes and their 2.66 mm2, 1,440 words a TTI and 960 of 1,024 words a
@@ -250,3 +286,10 @@ coinciding edges (at most 0.6 ns slow and 0.3 ns fast), chains of about 1,500
 flops, about 110,000 cells after repair, and a static drop of about 20 mV with
 TopMetal1 straps at a 75.6 um pitch. These are the review's hand figures for
 three pipelines, not results of runs.
+
+The derivative's review also found that the following hold, by its own figures:
+the outline of about 3,625 x 2,417 um with columns of about 684 um, the pins at
+about 15.7 um pitch on the west edge and 5.4 um on the east within each band,
+``tti_in_cycles`` of about 5,785 with two fetches served first, an IR drop of
+about 0.2% at 1.5 times the power, about 132,000 cells with buffers and ties,
+and chains of about 2,000 flops. These are hand figures, not results of runs.

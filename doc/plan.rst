@@ -11,7 +11,8 @@ can subtract them. It is the chip's only soft-bit regeneration unit. The block
 is built flat in IHP SG13G2 as one level of about 85,000 logic cells and nine
 SRAM macros.
 
-The block holds ``NUM_PIPES`` pipelines (2 to 4, built with 2). Each pipeline
+The block holds ``NUM_PIPES`` pipelines (2 to 4, built with 2 as release 1.0
+and with 3 as the derivative ``sbr3``, in its own section below). Each pipeline
 takes the LLR stream of one decoder engine on the west edge and drives one
 canceller stream on the east edge. A context unit with three context memories
 and an AHB-Lite register block on the north edge are shared. Figures in this
@@ -1247,6 +1248,239 @@ sign-off's extracted parasitics, and the targets that sign-off does not
 measure. They are not in CI, and each is seen to fail on a damaged input by
 ``make checks-fails``. All passed on the layout of the third whole sign-off
 run, recorded with their figures in the run records.
+
+Three-pipeline derivative
+=========================
+
+We build the same RTL at three pipelines as the derivative ``sbr3``, the size
+that the requirements name: twelve macros (nine buffer macros and the three
+context macros), three decoder streams and three canceller streams. The define
+``SBR_NUM_PIPES`` sets the default of the top's ``NUM_PIPES``, so every tool
+that elaborates ``sbr_top`` from the file list builds the same design.
+``make DESIGN=sbr3`` builds it under ``build/sbr3`` and signs it off with
+``signoff/sbr3.toml``, whose limits are those of ``sbr`` without the outline
+goal. Release 1.0 stays as it was built. Settings that differ from ``sbr``
+stand in ``flow/sbr3.tcl``.
+
+Size
+----
+
+The first synthesis at three pipelines (``synth-sbr3-first``, commit bd23f0d)
+gives these counts, beside the two-pipeline netlist of the same RTL. Macros
+are left out of the cell counts and included in the area.
+
+========================  ===========  ===========
+item                      ``sbr3``     ``sbr``
+========================  ===========  ===========
+cells                     126,917      85,468
+buffers and ties          8,173        5,486
+logic cells               118,744      79,982
+registers                 23,184       15,597
+bank clock gates          562          377
+macros                    12           9
+area (mm2)                4.75         3.27
+========================  ===========  ===========
+
+One pipeline costs 38,762 logic cells (the difference of the two builds), and
+the shared units about 2,460. The flat netlist keeps unit names on registers
+and gates only, so units are compared by their registers.
+
+======================  ==========================
+unit                    registers a pipeline
+======================  ==========================
+gather                  4,910
+rate match              1,117
+spread                  803
+ingest                  319
+drain                   254
+address                 172
+======================  ==========================
+
+The shared units hold 459 registers: 322 in the context unit, 129 in the AHB
+block and 8 in the clock generator.
+
+Outline
+-------
+
+The floorplan sizes the core as for ``sbr``. Flops count at the area of their
+scan twins, the tree, repair and ECO add 18.4% of that, the twelve macros add
+2.66 mm2, and the sum is divided by 63%.
+
+==========================================  ==========
+item                                        mm2
+==========================================  ==========
+cells, flops at scan size                   2.43
+tree, repair and ECO, 18.4%                 0.45
+9 buffer macros and 3 context macros        2.66
+core at 63% utilization                     8.79
+==========================================  ==========
+
+A 3:2 core of 8.79 mm2, rounded up to rows (3.78 um) and tracks (0.48 um), is
+3,634.56 x 2,422.98 um, and with the margins of ``sbr`` the die is
+3,657.60 x 2,438.10 um (8,917,590 um2). The first routed layout on this core
+(``route-sbr3-first``) held 5,580,345 um2 of cells and macros, 63.4%, which is
+20.1% over the scan-size cells. A second pass sized with 20.1% came out at
+62.6% on a core of 3,646.08 x 2,430.54 um (``route-sbr3-pass2``), since the
+repairs vary from run to run. The smallest core on the grid that holds that
+layout's 5,546,379 um2 at 63% is again 3,634.56 x 2,422.98 um, and the third
+pass there (``route-sbr3-pass3``) ends at 63.1% with 5,553,637 um2. We propose
+that outline as the derivative's goal:
+
+* core 3,634.56 x 2,422.98 um (8,806,637 um2, 641 rows),
+* die 3,657.60 x 2,438.10 um (8,917,590 um2).
+
+One row less (2,419.20 um, core 8.78 mm2) would put the second pass at 63.2%
+and the first at 63.6%. Both minimums of the plan hold with room. The macro
+row of a band with its halos and two 300 um columns needs 2,856.5 um of width,
+and the north strip and three bands of 697.4 um need 2,292.2 um of height.
+
+Regions
+-------
+
+The bands share the height below the north strip equally. Densities are from
+the placement of the third pass (commit 0034625), and the floorplan check
+passes on it with every region under 65%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 52
+
+   * - Region
+     - Size (um)
+     - Density
+     - Contents
+   * - north strip
+     - 3,635 x 200
+     - 28.3%
+     - Context macros, clock generator, reset synchronizer, AHB block and
+       context unit, as in ``sbr``.
+   * - band p (p = 0, 1, 2)
+     - 2,256 x 741
+     - 47.9%, 52.1%, 50.3%
+     - Three buffer macros of pipeline p in a row at the top and a logic
+       strip of about 316 um below them. Pipeline 0 is the top band.
+   * - west column
+     - 689 x 2,223
+     - 48.0%
+     - Ingest, rate match and address of each pipeline, and the west share of
+       the gathers.
+   * - east column
+     - 689 x 2,223
+     - 45.1%
+     - Spreaders and the east share of the gathers.
+   * - two channels
+     - 80 wide
+     - 1.4%, 0.8%
+     - Clock trunk and north-south buses.
+
+The logic strip is 170 um shorter than in ``sbr`` and the columns about
+300 um wider, so more of each gather sits in the columns. Utilization after
+placement is 59.2%.
+
+The pins are 141 on the west edge (47 a pipeline), 415 on the east edge
+(138 a pipeline and ``can_phase``), 94 on the north edge and 34 on the south
+edge. Each pipeline's west and east pins are spread over its own band.
+
+Clock trees
+-----------
+
+The trunk keeps the stages of ``sbr`` from the clock gates to every flop tap,
+and the three bands change only how it fans out. Each side runs from its top
+buffer in the north strip to one buffer a band in the channel, level with the
+band's strip. That buffer drives one buffer for the strip tiles, one for the
+column tiles and one for the band's macro taps, and the north taps get a
+buffer of their own. No trunk net drives more than eight loads, and a group of
+taps over eight is split from west to east. The stage stops the flow if a
+trunk net is over the limit.
+
+The budget below takes each stage's delay from the extraction of ``sbr``
+(``make trunk-stages`` on sign-off's parasitics of the release layout, slow
+corner, OCV derate in). A ``sg13g2_buf_16`` stage costs about 0.15 ns and its
+wire about 0.1 ns a millimetre more, so a repeater every 0.5 mm on the longest
+run (2.1 mm) would add three stages, about 0.45 ns, to save about 0.1 ns. The
+runs are therefore not repeated.
+
+======================================  =========  ==========  ==============
+stage                                   ``sbr``    run in      budget for
+                                        (ns)       ``sbr3``    ``sbr3`` (ns)
+======================================  =========  ==========  ==============
+port buffer and clock gate              0.363      same        0.36
+root to top of channel                  0.233      0.5 mm      0.23
+top to channel or band buffer           0.282      2.1 mm      0.36
+channel to strip, band to column        0.240      1.7 mm      0.32
+strip or column buffer to tap           0.187      0.5 mm      0.20
+trunk to the farthest tap input         1.305                  1.47
+tap to its latest register              1.525                  1.38
+latest register                         2.831                  2.85
+======================================  =========  ==========  ==============
+
+The leaf trees of ``sbr`` took up to 1.53 ns (clk_core) and 1.68 ns
+(clk_quarter) from the tap to the latest register, most of it in the trees of
+bank gates whose registers lay across a band. At three bands the ingest
+descriptor gates had registers 2.5 mm apart, and the first trial tree reached
+3.58 ns on global routes. The tree stage of ``sbr3`` therefore moves every
+bank gate to the centre of its registers. A gate whose registers spread over
+400 um or more gets a clone in each tap tile that holds eight or more of them,
+and a smaller group joins the nearest group within 250 um or gets a clone of
+its own. That brings the leaf trees within the budget:
+
+========================================  ================  =================
+trial tree (global routes, slow corner)   latest register   commit
+========================================  ================  =================
+one gate a bank                           3.579 ns          uncommitted
+gates cloned by tile                      3.073 ns          uncommitted
+gates also moved to their registers       2.967 ns          d54b24a
+========================================  ================  =================
+
+Global routes read the taps about 0.09 ns later than extraction. The targets
+are those of ``sbr``, 2.65 ns for flops and 2.5 ns for macros. Balancing pads
+the early taps on global routes, and the ECO stage of ``sbr3`` pads again any
+tap that reads a pad or more early on the extracted wires. On the third pass
+it found none. On sign-off's parasitics the third pass has these arrivals at
+the slow corner (``make clock-arrival``):
+
+=============  ======================  ======================
+domain         registers (ns)          macro pins (ns)
+               min / mean / max        min / mean / max
+=============  ======================  ======================
+clk_core       2.501 / 2.773 / 2.926   2.444 / 2.497 / 2.538
+clk_half       2.663 / 2.767 / 2.913   2.536 / 2.619 / 2.813
+clk_quarter    2.545 / 2.692 / 2.837   2.449 / 2.598 / 2.753
+hclk           2.652 / 2.668 / 2.675
+=============  ======================  ======================
+
+The spread across the three ratio domains is 0.482 ns, against the limit of
+0.6 ns, and the latest register is 0.074 ns inside the 3.0 ns limit.
+
+The latest register of each ratio clock sits behind a padded tap, at the
+target plus the spread of its leaf tree (``make trunk-stages``), so no tap
+runs late at its natural arrival. The trunk reaches the taps of the three
+latest registers at 1.44 to 1.59 ns ahead of their pads, against 1.47 ns in the
+budget, and their leaf trees take 0.72 to 1.17 ns from the tap input, against
+1.38 ns.
+
+Throughput
+----------
+
+Three pipelines can start a TTI in the same cycle and queue for the context
+fetch, so the last of them waits two cycles more than at two pipelines. That
+makes 25 of the 40 cycles that 5,800 leaves. The workload run starts the
+measured TTIs of all three pipelines in the same cycle and reads 5,783, 5,784
+and 5,785 cycles (bench of commit 32d2e6e), and 960 clk_quarter cycles out.
+
+Reset and test
+--------------
+
+The placer drew the core reset synchronizer 1.4 mm into the die, towards the
+middle of the reset tree, and the first whole sign-off run read ``rst_core_n``
+0.13 ns over its bound. The derivative places the synchronizer's four flops
+in a row under the pin before global placement.
+
+The 16 chains take the third pipeline, 1,660 or 1,661 flops a clk_core chain,
+762 in the clk_half chain, 1,204 and 1,205 in the two clk_quarter chains and 91
+in the hclk chain. A full shift takes 1,917 cycles at 25 MHz, in proportion to
+the longest chain.
+
 
 Risks
 =====

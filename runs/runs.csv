@@ -21,3 +21,13 @@ closure-c6-target265,2026-12-22,uncommitted,signoff,0.196,0,0.103,0,0,3802345
 closure-c7-outline,2026-12-22,30bbcd8,signoff,0.225,0,0.081,0,0,3791145
 release-clean-rebuild,2026-12-22,bc3f814,signoff,0.225,0,0.081,0,0,3791145
 release-1.0,2026-12-22,0df013e,signoff release,0.225,0,0.081,0,0,3791145
+synth-sbr3-first,2026-12-22,bd23f0d,synthesis,-1.382,-162.133,,,,4753659
+tree-sbr3-trial1,2026-12-23,uncommitted,cts,0.225,0,-0.779,,,
+tree-sbr3-trial2,2026-12-23,uncommitted,cts,,,,,,
+tree-sbr3-trial3,2026-12-23,d54b24a,cts,0.396,0,-0.791,,,
+route-sbr3-first,2026-12-23,d54b24a,eco,0.451,0,0.086,0,0,5580345
+signoff-sbr3-first,2026-12-23,17d898b,signoff,-0.135,-0.135,0.086,0,0,5580347
+route-sbr3-pass2,2026-12-23,uncommitted,eco,0.196,0,0.066,0,0,5546379
+route-sbr3-pass3,2026-12-23,0034625,eco,0.448,0,0.069,0,0,5553637
+signoff-sbr3-pass3,2026-12-23,0034625,signoff,0.411,0,0.070,0,0,5553637
+signoff-sbr-rebuild,2026-12-23,9a13a96,signoff,0.225,0,0.081,0,0,3791145
