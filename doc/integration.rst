@@ -266,6 +266,14 @@ flop counts, and the stitching keeps the ``hclk`` flops in chain 15 alone.
 The flop counts follow from the register counts in the clock arrival table
 above, and the chain numbers are those of the stitching of that layout.
 
+The derivative ``sbr3`` keeps the 16 chains and their trees. Its chains hold
+1,660 or 1,661 flops (clk_core), 762 (clk_half), 1,204 and 1,205
+(clk_quarter) and 91 (hclk) on the layout of commit 0034625, so a full load
+takes 1,917 shift cycles, 76.7 us at 25 MHz, against 1,372 cycles on ``sbr``.
+The tester's pattern time grows by the same 40%. Sign-off gave +24.58 ns of
+setup and +0.070 ns of hold in shift on that layout, and ``make scan-enable``
++13.02 ns of setup and +0.084 ns of hold at 23,995 enables.
+
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clock pins run at
 25 MHz. ``scan_en`` holds the three clock gates open, so the ``clk_half`` and
 ``clk_quarter`` trees carry ``clk_core``, and ``test_mode`` bypasses the reset
