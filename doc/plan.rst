@@ -1317,7 +1317,7 @@ core at 63% utilization                     8.79
 
 A 3:2 core of 8.79 mm2, rounded up to rows (3.78 um) and tracks (0.48 um), is
 3,634.56 x 2,422.98 um, and with the margins of ``sbr`` the die is
-3,657.60 x 2,438.10 um (8,917,590 um2). The first routed layout on this core
+3,657.60 x 2,438.10 um (8,917,595 um2). The first routed layout on this core
 (``route-sbr3-first``) held 5,580,345 um2 of cells and macros, 63.4%, which is
 20.1% over the scan-size cells. A second pass sized with 20.1% came out at
 62.6% on a core of 3,646.08 x 2,430.54 um (``route-sbr3-pass2``), since the
@@ -1326,8 +1326,8 @@ layout's 5,546,379 um2 at 63% is again 3,634.56 x 2,422.98 um, and the third
 pass there (``route-sbr3-pass3``) ends at 63.1% with 5,553,637 um2. We propose
 that outline as the derivative's goal:
 
-* core 3,634.56 x 2,422.98 um (8,806,637 um2, 641 rows),
-* die 3,657.60 x 2,438.10 um (8,917,590 um2).
+* core 3,634.56 x 2,422.98 um (8,806,466 um2, 641 rows),
+* die 3,657.60 x 2,438.10 um (8,917,595 um2).
 
 One row less (2,419.20 um, core 8.78 mm2) would put the second pass at 63.2%
 and the first at 63.6%. Both minimums of the plan hold with room. The macro
