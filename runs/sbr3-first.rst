@@ -162,3 +162,13 @@ whole run ``signoff run signoff/sbr.toml --record`` (commit 9a13a96, 23 min
 7 s) gave SIGNOFF PASS with 31 checks, four faults caught, setup +0.225 ns and
 hold +0.081 ns as released, and 36.7 mW. Only the bench figures moved, because
 its measured fetches now collide: tti_in_cycles is 5,784 instead of 5,783.
+
+CI with both designs
+--------------------
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit 57e7b9c passed
+in 37 min 50 s, sbr on CPUs 0 to 6 (24 minutes) and sbr3 on CPUs 7 to 14
+(about 38 minutes). The bench check read 5,784 cycles on sbr and 5,785 on
+sbr3, with 960 out on both. Both routed netlists were proved EQUIVALENT, sbr3's
+after its 246 gate clones were checked and merged, and every damaged input was
+refused.
