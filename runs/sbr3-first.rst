@@ -172,3 +172,12 @@ in 37 min 50 s, sbr on CPUs 0 to 6 (24 minutes) and sbr3 on CPUs 7 to 14
 sbr3, with 960 out on both. Both routed netlists were proved EQUIVALENT, sbr3's
 after its 246 gate clones were checked and merged, and every damaged input was
 refused.
+
+Whole run with the new bench (``signoff-sbr3-head``)
+----------------------------------------------------
+
+The same layout was signed off again from commit 8f94034, which holds the
+bench whose measured fetches collide and the fourth fault. Pinned to CPUs 0
+to 6 beside CI, ``signoff run signoff/sbr3.toml --record`` took 55 min 53 s
+and ended SIGNOFF PASS with 30 checks, four of four faults caught, bench
+5,785 and 960 cycles, power 56.3 mW, and setup and hold as above.

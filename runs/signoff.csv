@@ -14,7 +14,7 @@ sbr,setup_slack_ns,0.224848
 sbr,synth_cells,85468
 sbr,timed_endpoints,68858
 sbr,wire_length_um,7.00173e+06
-sbr3,bench_tti_in_cycles,5783
+sbr3,bench_tti_in_cycles,5785
 sbr3,bench_tti_out_cycles,960
 sbr3,cell_area_um2,2.89659e+06
 sbr3,core_area_um2,8.80647e+06
@@ -24,7 +24,7 @@ sbr3,exceptions,16
 sbr3,hold_slack_ns,0.06989
 sbr3,max_delays_ns,6.5104
 sbr3,period_ns,6.5104
-sbr3,power_mw,56.2893
+sbr3,power_mw,56.2786
 sbr3,setup_slack_ns,0.410939
 sbr3,synth_cells,126917
 sbr3,timed_endpoints,102436
