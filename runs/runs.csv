@@ -32,3 +32,4 @@ route-sbr3-pass3,2026-12-23,0034625,eco,0.448,0,0.069,0,0,5553637
 signoff-sbr3-pass3,2026-12-23,0034625,signoff,0.411,0,0.070,0,0,5553637
 signoff-sbr-rebuild,2026-12-23,9a13a96,signoff,0.225,0,0.081,0,0,3791145
 signoff-sbr3-head,2026-12-23,8f94034,signoff,0.411,0,0.070,0,0,5553637
+ci-both-designs,2026-12-23,57e7b9c,ci,,,,0,0,
