@@ -2,12 +2,16 @@
 # sbr is release 1.0, two pipelines. sbr3 is the three-pipeline derivative of the same RTL:
 # make DESIGN=sbr3 TARGET builds and checks it in $(BUILD)/sbr3 with signoff/sbr3.toml.
 DESIGN ?= sbr
+# sbr3 carries spare cells (spare_cells in flow/sbr3.tcl), which a stage of their own fixes
+# between the power grid and placement.
 ifeq ($(DESIGN),sbr)
 NUM_PIPES = 2
 DESIGN_JSON = design.json
+PLACE_FROM = pdn
 else ifeq ($(DESIGN),sbr3)
 NUM_PIPES = 3
 DESIGN_JSON = designs/sbr3.json
+PLACE_FROM = spares
 else
 $(error DESIGN is sbr or sbr3, not '$(DESIGN)')
 endif
@@ -29,6 +33,7 @@ endif
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) REPORT_DIR=$(REPORT_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   OUTLINE_GOAL=$(OUTLINE_GOAL) DESIGN=$(DESIGN)
 OPENROAD = openroad -no_init -no_splash -exit
+VIEWER = timeout 600 openroad -gui -no_init -no_splash
 SIGNOFF = signoff run signoff/$(DESIGN).toml
 
 # Each stage reads the checkpoint of the one before and writes its own.
@@ -48,12 +53,15 @@ $(LAYOUT_DIR)/scan.odb: $(LAYOUT_DIR)/floorplan.odb $(call stamps,flow/scan.tcl)
 $(LAYOUT_DIR)/pdn.odb: $(LAYOUT_DIR)/scan.odb $(call stamps,flow/pdn.tcl)
 	$(call run_stage,pdn)
 
-$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/pdn.odb $(call stamps,flow/place.tcl)
+$(LAYOUT_DIR)/spares.odb: $(LAYOUT_DIR)/pdn.odb $(call stamps,flow/spares.tcl)
+	$(call run_stage,spares)
+
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/$(PLACE_FROM).odb $(call stamps,flow/place.tcl)
 	$(call run_stage,place)
 	cat $(REPORT_DIR)/place_timing.rpt $(REPORT_DIR)/place_density.rpt
 
 $(REPORT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb $(call stamps,flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen STAGE=placed $(LAYOUT_ENV) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen STAGE=placed $(LAYOUT_ENV) $(VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 $(LAYOUT_DIR)/stitched.odb: $(LAYOUT_DIR)/placed.odb $(call stamps,flow/scan_stitch.tcl)
 	$(call run_stage,scan_stitch)
@@ -68,7 +76,7 @@ $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/cts.odb $(call stamps,flow/route.tcl)
 	cat $(REPORT_DIR)/route_timing.rpt $(REPORT_DIR)/route_insertion.rpt
 
 $(REPORT_DIR)/routed.png: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen STAGE=routed $(LAYOUT_ENV) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen STAGE=routed $(LAYOUT_ENV) $(VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
 # The last repairs read the router's extraction of the routed database, and reroute only what they change.
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/eco.tcl flow/scale_spef.awk)
@@ -84,7 +92,7 @@ PICTURE_DIR = doc/images$(if $(filter sbr,$(DESIGN)),,/$(DESIGN))
 
 picture: $(LAYOUT_DIR)/final.odb
 	mkdir -p $(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=640 $(LAYOUT_ENV) REPORT_DIR=$(PICTURE_DIR) $(OPENROAD) flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=640 $(LAYOUT_ENV) REPORT_DIR=$(PICTURE_DIR) $(VIEWER) flow/picture.tcl \
 	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # The GDS merge reads its file list from final_stream.txt, which the final stage writes.
@@ -95,6 +103,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamps,flow/gds.py)
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 scan: $(LAYOUT_DIR)/scan.odb
 pdn: $(LAYOUT_DIR)/pdn.odb
+spares: $(LAYOUT_DIR)/spares.odb
 place: $(LAYOUT_DIR)/placed.odb $(REPORT_DIR)/placed.png
 scan-stitch: $(LAYOUT_DIR)/stitched.odb
 cts: $(LAYOUT_DIR)/cts.odb
@@ -122,6 +131,21 @@ check-floorplan-fails: $(LAYOUT_DIR)/placed.odb
 	grep -m 1 'orientation R180, not R0' $(DAMAGED_DIR)/rotated.log
 	grep -m 1 'whose RESET_B is not tied off' $(DAMAGED_DIR)/reset.log
 	grep -m 1 'is fed through .* whose RESET_B is not tied off' $(DAMAGED_DIR)/feeder.log
+	if DEF=$(DAMAGED_DIR)/spares.def $(LAYOUT_ENV) $(OPENROAD) scripts/check_spares.tcl > $(DAMAGED_DIR)/spares.log 2>&1; then \
+	  echo "spare check passed the spares copy"; exit 1; fi
+ifeq ($(PLACE_FROM),spares)
+	grep -m 1 ', not fixed' $(DAMAGED_DIR)/spares.log
+	grep -m 1 'is not tied by a spare tie cell' $(DAMAGED_DIR)/spares.log
+	grep -m 1 ', not the mix' $(DAMAGED_DIR)/spares.log
+	grep -m 1 'from the nearest spare group, over' $(DAMAGED_DIR)/spares.log
+else
+	grep -m 1 'in a design without spare cells' $(DAMAGED_DIR)/spares.log
+endif
+
+# SPARE CELLS
+# The groups of the final layout: mix, fixed, tied, outputs open, and their reach.
+check-spares: $(LAYOUT_DIR)/final.odb
+	DEF=$(LAYOUT_DIR)/final.def $(LAYOUT_ENV) $(OPENROAD) scripts/check_spares.tcl
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.odb
@@ -144,9 +168,23 @@ route-checks: $(LAYOUT_DIR)/final.odb
 	mkdir -p $(BUILD)/signoff
 	$(call signoff_only,sdc$(comma)constrained$(comma)exceptions$(comma)macros$(comma)grid$(comma)routing$(comma)slack,route)
 
-# Every check of the sign-off command and the project's own, from a clean build.
-signoff: gds views
-	status=0; $(SIGNOFF) || status=1; $(MAKE) -k checks check-model || status=1; exit $$status
+# Every check of the sign-off command and the project's own, from a clean build, for both designs
+# by default. Their flows run side by side on CPUs of their own, and their whole sign-off runs one
+# at a time. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_DESIGNS ?= sbr sbr3
+SIGNOFF_FLAGS ?=
+
+signoff:
+	mkdir -p $(BUILD)
+	$(foreach design,$(SIGNOFF_DESIGNS),$(MAKE) --no-print-directory DESIGN=$(design) TOOL_CPUS=$(CI_CPUS_$(design)) \
+	  VIEW_CPUS=$(CI_CPUS_$(design)) gds views > $(BUILD)/build-$(design).log 2>&1 & echo $$! > $(BUILD)/build-$(design).pid;) \
+	status=0; for design in $(SIGNOFF_DESIGNS); do \
+	  wait $$(cat $(BUILD)/build-$$design.pid) || { status=1; tail -n 20 $(BUILD)/build-$$design.log; continue; }; \
+	  $(MAKE) --no-print-directory DESIGN=$$design design-signoff || status=1; \
+	done; exit $$status
+
+design-signoff: gds views
+	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks check-model || status=1; exit $$status
 
 # CI
 # Both designs run side by side, each pinned to CPUs of its own, and the flow keeps its fixed
@@ -170,13 +208,13 @@ test-%:
 	$(MAKE) --no-print-directory DESIGN=$* TOOL_CPUS=$(CI_CPUS_$*) CHECK_CPUS=$(CI_CPUS_$*) \
 	  SIGNOFF_PIN='taskset -c $(CI_CPUS_$*)' design-test
 
-design-test: bench place early check-floorplan check-floorplan-fails route-checks gating gating-fails equiv-final \
+design-test: bench place early check-floorplan check-floorplan-fails route-checks check-spares gating gating-fails equiv-final \
   $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
 
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: synth floorplan scan pdn place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails early bench route-checks signoff test design-test clean
+.PHONY: synth floorplan scan pdn spares place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails check-spares early bench route-checks signoff design-signoff test design-test clean
 
 # PROJECT CHECKS
 include scripts/checks.mk

@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] plan.tcl]
 set_thread_count $thread_count
-load_checkpoint pdn
+# A design with spare cells places its logic around the groups that the spare stage fixed.
+load_checkpoint [expr {$spare_cells ? "spares" : "pdn"}]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 

@@ -8,3 +8,6 @@ set reset_sync_at_pin 1
 
 # ECO
 set eco_balance_taps 1
+
+# SPARE CELLS
+set spare_cells 1

@@ -296,10 +296,10 @@ puts [exec cat $report_dir/scan_chains.txt]
 # TIE TREES
 # Repeaters behind a tie cell carry a constant, so repairs leave them weak and far apart, while
 # sign-off still times their slew. Each such tree is taken apart, and every load then gets a tie
-# cell of its own.
+# cell of its own. Spare groups keep their own ties.
 set ties {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend ties $inst
   }
 }

@@ -74,6 +74,24 @@ set reset_sync_rows_below_top 10
 set max_region_density 0.65
 set max_utilization 0.70
 
+# SPARE CELLS
+# Release 1.0 (sbr) carries none. A design that sets spare_cells gets groups of spare gates,
+# fixed ahead of placement by flow/spares.tcl, one group a tile of a grid over the core.
+set spare_cells 0
+set spare_max_distance 200.0     ;# um, from any logic placement site to the nearest group's centre
+set spare_top_rows_kept 16       ;# the reset synchronizer and the clock gates take rows at the top
+set spare_tie_cell sg13g2_tielo  ;# ties every spare input low
+set spare_tie_pin L_LO
+set spare_tie_fanout 8           ;# the library's fanout limit
+# One list a row of the group, bottom row first, drawn left to right.
+set spare_group {
+  {sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nand2_2
+   sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_tielo sg13g2_tielo}
+  {sg13g2_and2_2 sg13g2_or2_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_xor2_1 sg13g2_xor2_1
+   sg13g2_tielo sg13g2_tielo}
+  {sg13g2_mux2_2 sg13g2_mux2_2 sg13g2_buf_4 sg13g2_tielo sg13g2_tielo sg13g2_tiehi}
+}
+
 # CLOCK TREES
 array set clock_root {
   clk_core    u_clkgen.u_gate_core.u_cell

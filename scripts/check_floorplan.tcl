@@ -388,6 +388,9 @@ if {$feeders == 0} {
 }
 puts "traced $feeders registers that feed the context macros' input registers"
 
+# SPARE CELLS
+source [file join [file dirname [info script]] check_spares.tcl]
+
 # VERDICT
 if {$failures > 0} {
   puts "floorplan check: $failures failures"

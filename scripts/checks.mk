@@ -218,7 +218,7 @@ gate-clones-fails: $(LAYOUT_DIR)/final.v
 	  > $(DAMAGED_CHECK_DIR)/moved_gate.log; then echo "clone check merged a clone whose GATE was moved"; exit 1; fi
 	grep -m 1 '^FAIL: .*_clone[0-9]*: GATE comes from' $(DAMAGED_CHECK_DIR)/moved_gate.log
 
-checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable
+checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable check-spares
 checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails \
   $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
 

@@ -101,3 +101,53 @@ if {$feeder eq "NULL"} {
 [$feeder findITerm RESET_B] connect $reset_net
 write_def $out_dir/feeder.def
 puts "damaged copies: [$macro getName] turned, [$register getName] and [$feeder getName] reset by [$reset_net getName]"
+
+# SPARE CELLS
+# Without spare cells, one spare inverter is added. With them, the first group loses its fixed
+# status on one cell and the tie on one input, the second group loses a cell, and the group
+# nearest the core's centre goes whole.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_x\d+_y\d+)_\d+$} [$inst getName] -> prefix]} {
+    dict lappend groups $prefix $inst
+  }
+}
+if {[dict size $groups] == 0} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] spare_x00_y00_00]
+  $inst setLocation {*}[[lindex [$block getRows] 0] getOrigin]
+  $inst setPlacementStatus PLACED
+  puts "spare copy: spare_x00_y00_00 added"
+} else {
+  set prefixes [lsort [dict keys $groups]]
+  set first [lindex [dict get $groups [lindex $prefixes 0]] 0]
+  $first setDoNotTouch 0
+  $first setPlacementStatus PLACED
+  foreach iterm [$first getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      break
+    }
+  }
+  set second [lindex [dict get $groups [lindex $prefixes 1]] end-1]
+  $second setDoNotTouch 0
+  odb::dbInst_destroy $second
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set nearest ""
+  set nearest_distance inf
+  foreach prefix [lrange $prefixes 2 end] {
+    set box [[lindex [dict get $groups $prefix] 0] getBBox]
+    set distance [expr {hypot([$box xMin] - $centre_x, [$box yMin] - $centre_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $prefix
+      set nearest_distance $distance
+    }
+  }
+  foreach inst [dict get $groups $nearest] {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  puts "spare copy: [$first getName] unfixed and untied, a cell of [lindex $prefixes 1] and all of $nearest removed"
+}
+write_def $out_dir/spares.def

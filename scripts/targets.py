@@ -39,8 +39,10 @@ def read_def_areas(path, sizes, spacers, blocks):
     die = None
     rows = []
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     cells = 0
+    spares = 0
     macros = 0
     unplaced = 0
     counted = 0
@@ -71,6 +73,9 @@ def read_def_areas(path, sizes, spacers, blocks):
                 if master in blocks:
                     macro_area += sizes[master]
                     macros += 1
+                elif match.group(1).startswith("spare_"):
+                    spare_area += sizes[master]
+                    spares += 1
                 else:
                     cell_area += sizes[master]
                     cells += 1
@@ -114,6 +119,8 @@ def read_def_areas(path, sizes, spacers, blocks):
         "cells": cells,
         "macros": macros,
         "cell_area": cell_area,
+        "spares": spares,
+        "spare_area": spare_area,
         "macro_area": macro_area,
         "core": (left, bottom, right, top),
         "core_area": core_area,
@@ -177,11 +184,19 @@ def main():
     def judge(key, target, figure, passed, source):
         rows.append((key, target, figure, passed, source))
 
-    utilization = (layout["cell_area"] + layout["macro_area"]) / layout["core_area"]
+    # Spare cells count in utilization, and stay out of the logic cell count.
+    utilization = (layout["cell_area"] + layout["spare_area"] + layout["macro_area"]) / layout["core_area"]
     low = args.utilization - args.utilization_band
     high = args.utilization + args.utilization_band
+    if layout["spares"]:
+        logic_only = (layout["cell_area"] + layout["macro_area"]) / layout["core_area"]
+        spare_text = (f", {layout['spares']} spare cells of {layout['spare_area']:.0f} um2;"
+                      f" {100 * logic_only:.1f}% without them")
+    else:
+        spare_text = ", no spare cells"
     judge("utilization", f"{100 * args.utilization:.0f}% (band {100 * low:.0f}% to {100 * high:.0f}%)",
-          f"{100 * utilization:.1f}% ({layout['cells']} cells, {layout['macros']} macros)",
+          f"{100 * utilization:.1f}% ({layout['cells']} logic cells of {layout['cell_area']:.0f} um2, "
+          f"{layout['macros']} macros{spare_text})",
           low <= utilization <= high, "layout")
     width, height = layout["die"]
     ratio = width / height
