@@ -99,3 +99,17 @@ fails = "crossings:reset/rst_core_n"
 patch = "tests/faults/request_single_flop.patch"
 build = "make DESIGN=sbr3 floorplan && cp build/sbr3/layout/floorplan.def build/sbr3/layout/final.def"
 fails = "crossings:synchroniser/u_ahb.request"
+
+# HAND-OFF VIEWS
+# The abstract and both timing models are committed, and make DESIGN=sbr3 views builds them again.
+[[rebuilt]]
+committed = "views/sbr3/sbr_top.lef"
+built = "build/sbr3/views/sbr_top.lef"
+
+[[rebuilt]]
+committed = "views/sbr3/sbr_top_slow.lib"
+built = "build/sbr3/views/sbr_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/sbr3/sbr_top_fast.lib"
+built = "build/sbr3/views/sbr_top_fast.lib"
