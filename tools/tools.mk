@@ -85,3 +85,4 @@ equiv: $(EQUIV_JOB)
 .PHONY: equiv FORCE
 
 include tools/equiv.mk
+include tools/mutants.mk
