@@ -294,6 +294,42 @@ one source. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 * The SRAM macros are not in the chains, and their BIST inputs are tied low
   inside the block, so the chip has no test access to them through the block.
 
+Metal-only fixes
+================
+
+The derivative ``sbr3`` carries 107 groups of spare gates on a grid of about
+280 um, so every logic placement site lies within 200 um of a group (plan,
+section "Spare cells"). Release 1.0 (``sbr``) has none, so any logic fix to
+it changes base layers.
+
+A fix on ``sbr3`` takes these steps:
+
+* Synthesize the changed RTL and compare it with the released netlist to find
+  the changed cones.
+* Pick spares of the needed cells from the groups nearest the cones, and edit
+  the released database: take each chosen input off its tie net, connect the
+  spare's pins to the logic nets, and leave cells, places and fill as they are.
+* Route only the changed nets in the metal layers, extract, and run a whole
+  sign-off of the changed layout with the fix's RTL as ``files.synth``.
+
+The fix's own sign-off configuration holds the layout to the release with a
+``[frozen]`` table. Its start is the final DEF of the release, rebuilt from the
+tag ``v1.1`` in a folder of its own (the build is repeatable, so it equals the
+released one).
+
+::
+
+    [frozen]
+    start = "build/release-1.1/sbr3/layout/final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+    layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+    reason = "a metal-only fix: spare cells are reconnected, and no cell, fill or clock tree changes"
+
+``base_layers`` holds every cell and fill cell in its place, and ``layers``
+lets only the signal metals and their vias change. ``netlist`` and ``logic``
+are left out, because the fix changes connections. The spare inputs that a fix
+takes off their ties stay fixed in place, so no ``except`` entry is needed.
+
 Timing model
 ============
 

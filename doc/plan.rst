@@ -1258,9 +1258,9 @@ context macros), three decoder streams and three canceller streams. The define
 ``SBR_NUM_PIPES`` sets the default of the top's ``NUM_PIPES``, so every tool
 that elaborates ``sbr_top`` from the file list builds the same design.
 ``make DESIGN=sbr3`` builds it under ``build/sbr3`` and signs it off with
-``signoff/sbr3.toml``, whose limits are those of ``sbr`` without the outline
-goal. Release 1.0 stays as it was built. Settings that differ from ``sbr``
-stand in ``flow/sbr3.tcl``.
+``signoff/sbr3.toml``, whose limits are those of ``sbr`` with an outline goal
+of its own. Release 1.0 stays as it was built. Settings that differ from
+``sbr`` stand in ``flow/sbr3.tcl``, and only ``sbr3`` carries spare cells.
 
 Size
 ----
@@ -1323,11 +1323,16 @@ A 3:2 core of 8.79 mm2, rounded up to rows (3.78 um) and tracks (0.48 um), is
 62.6% on a core of 3,646.08 x 2,430.54 um (``route-sbr3-pass2``), since the
 repairs vary from run to run. The smallest core on the grid that holds that
 layout's 5,546,379 um2 at 63% is again 3,634.56 x 2,422.98 um, and the third
-pass there (``route-sbr3-pass3``) ends at 63.1% with 5,553,637 um2. We propose
-that outline as the derivative's goal:
+pass there (``route-sbr3-pass3``) ends at 63.1% with 5,553,637 um2. The
+locked limits take that outline as the derivative's goal, a die area of at
+most 8,920,000 um2:
 
 * core 3,634.56 x 2,422.98 um (8,806,466 um2, 641 rows),
 * die 3,657.60 x 2,438.10 um (8,917,595 um2).
+
+The floorplan reads the goal from ``sbr3``'s own limits. The core at 63% lies
+inside it, so the goal holds the outline without moving it, and a core sized
+over the goal would be cut back to it.
 
 One row less (2,419.20 um, core 8.78 mm2) would put the second pass at 63.2%
 and the first at 63.6%. Both minimums of the plan hold with room. The macro
@@ -1480,6 +1485,70 @@ The 16 chains take the third pipeline, 1,660 or 1,661 flops a clk_core chain,
 762 in the clk_half chain, 1,204 and 1,205 in the two clk_quarter chains and 91
 in the hclk chain. A full shift takes 1,917 cycles at 25 MHz, in proportion to
 the longest chain.
+
+
+Spare cells
+-----------
+
+``sbr3`` carries groups of spare gates, so that a logic fix after tape-out can
+be made in the metal and via layers alone. Each group holds 27 cells in three
+rows, about 29 x 11 um:
+
+==================  =====  ==================================================
+cell                count  use in a fix
+==================  =====  ==================================================
+``sg13g2_inv_2``    4      polarity of an enable, select or strobe
+``sg13g2_nand2_2``  3      one more or one less term in a condition
+``sg13g2_nor2_2``   3      the same for active-low terms
+``sg13g2_and2_2``   1      qualify a valid or write enable
+``sg13g2_or2_2``    1      an extra set or clear condition
+``sg13g2_a21oi_1``  1      AND-OR of a condition into a next-state term
+``sg13g2_o21ai_1``  1      OR-AND of the same
+``sg13g2_a22oi_1``  1      a two-way select of single bits
+``sg13g2_xor2_1``   2      a flipped bit of a counter, compare or parity
+``sg13g2_mux2_2``   2      a changed select in the address and gather paths
+``sg13g2_buf_4``    1      drive for a reconnected net of up to 200 um
+``sg13g2_tielo``    6      ties every spare input low, eight at most each
+``sg13g2_tiehi``    1      a constant one for a fix
+==================  =====  ==================================================
+
+The mix follows the logic. Most of the block is counters, enables and
+selects in control paths that run into wide registers, so a fix most likely
+changes a condition, a polarity or a select. The two-input cells have drive 2,
+because a spare may sit up to 200 um from the logic that it joins.
+
+A group sits in every tile of a grid over the core. The farthest point of a
+square tile of pitch p lies p / sqrt(2) from its centre, so a pitch of at most
+282.8 um keeps every site within 200 um of a tile centre. The core of
+3,634.56 x 2,422.98 um takes 13 x 9 tiles of 279.6 x 269.2 um. A group is placed
+in the free rows of its tile as near the tile's centre as they allow, away from
+the top 16 rows, where the reset synchronizer and the clock gates sit. The 10
+tiles that macros and their halos cover whole get none, which leaves 107
+groups and 2,889 cells of 29,898 um2. That is 1.03% of the other standard
+cells of the final layout. The share of the expected area was 1.04% when the
+stage ran.
+
+The stage ``flow/spares.tcl`` runs between the power grid and placement, so
+the placer and every later stage work round the groups. Every cell and net of
+a group is named ``spare_x<column>_y<row>_*``, each cell is fixed and marked
+don't-touch, and outputs are left open. The spares stay out of scan, of the
+gating figure and of the logic cell count. They count in utilization, which is
+63.3% with them and 63.0% without on the final layout.
+
+``make check-floorplan`` (placed layout) and ``make check-spares`` (final
+layout) check the groups: the count and mix of each group, that every spare is
+fixed with every input tied by a spare tie cell and its output open, and the
+largest distance from a logic placement site to the nearest group centre. The
+rows are sampled every 9.6 um, so the figure is within 4.8 um of the exact one.
+On the final layout it is 195.7 um, near the top edge above the middle of the
+die. ``make check-floorplan-fails`` shows the check failing on a copy with one
+spare unfixed and untied, one cell missing and one whole group removed.
+
+We add no spare flip-flops. A usable spare register must be clocked, which
+puts it on a ratio-domain tree, in a scan chain and in the gating figure, or
+else its clock is tied and no clock reaches it. Either needs checks and
+figures of its own, which this release does not take on. A fix that needs a
+new register therefore changes base layers.
 
 
 Risks
