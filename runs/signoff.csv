@@ -16,16 +16,16 @@ sbr,timed_endpoints,68858
 sbr,wire_length_um,7.00173e+06
 sbr3,bench_tti_in_cycles,5785
 sbr3,bench_tti_out_cycles,960
-sbr3,cell_area_um2,2.89659e+06
+sbr3,cell_area_um2,2.91863e+06
 sbr3,core_area_um2,8.80647e+06
 sbr3,die_area_um2,8.91759e+06
 sbr3,excepted_endpoints,248
 sbr3,exceptions,16
-sbr3,hold_slack_ns,0.06989
+sbr3,hold_slack_ns,0.091844
 sbr3,max_delays_ns,6.5104
 sbr3,period_ns,6.5104
-sbr3,power_mw,56.2786
-sbr3,setup_slack_ns,0.410939
+sbr3,power_mw,56.4212
+sbr3,setup_slack_ns,0.067267
 sbr3,synth_cells,126917
-sbr3,timed_endpoints,102436
-sbr3,wire_length_um,1.10934e+07
+sbr3,timed_endpoints,102418
+sbr3,wire_length_um,1.10848e+07

@@ -1,0 +1,214 @@
+Release 1.1
+===========
+
+Release 1.1 adds the three-pipeline derivative ``sbr3`` at its locked
+outline, with spare cells for metal-only fixes, and keeps release 1.0
+(``sbr``) as it was built. It is tagged ``v1.1``.
+
+Spare cells and the layout
+--------------------------
+
+The spare stage put 107 groups on the 13 x 9 grid of ``sbr3``'s core
+(commit 6420982):
+
+::
+
+  groups 107 on a 13 x 9 grid, pitch 279.6 x 269.2 um
+  cells 2889, area 29897.7 um2, 1.04% of the logic's expected area (2434032 um2 now, +18.4% for the tree and repairs)
+
+The 10 tiles left without a group lie inside the macro rows of the second and
+third bands (columns 3, 4, 6, 8 and 9 of tile rows 4 and 7). The flow then ran
+as for the third pass of the derivative, on the same floorplan and outline,
+which the locked goal holds (die 3,657.60 x 2,438.10 um, 8,917,595 um2, under
+8,920,000). The layout was built twice, in the working folder and in a clean
+clone of 206ab4f, with the same final DEF and views.
+
+=====================  ===============  ===============  ===============
+figure                 third pass       with spares      source
+                       (0034625)        (6420982)
+=====================  ===============  ===============  ===============
+placement, clk_core    see sbr3-first   +0.327 ns        flow estimate
+ECO, setup slow        +0.448 ns        +0.149 ns        flow extraction
+ECO, hold fast         +0.069 ns        +0.106 ns        flow extraction
+router DRC             0                0                router
+sign-off setup, slow   +0.411 ns        +0.067 ns        sign-off
+sign-off hold          +0.070 ns        +0.092 ns        sign-off
+utilization            63.1%            63.3% (63.0%     make targets
+                                        without spares)
+=====================  ===============  ===============  ===============
+
+Setup at the slow corner is 0.34 ns lower than on the third pass. The latest
+path moved with the placement around the groups, and we did not look for a
+layout that gains it back, since every check passes.
+
+``make DESIGN=sbr3 check-spares`` on the final layout:
+
+::
+
+  spare cells: 2889 in 107 groups, 29897.7 um2, 1.03% of the other standard cells (2888728 um2)
+  utilization 63.3% with the spares, 63.0% without
+  spare cells: farthest logic placement site 195.7 um from a group, at (1678.1, 2428.7); limit 200 um
+  spare check: passed
+
+``make check-floorplan-fails`` refused the damaged copy on all four counts
+(one spare unfixed, one input untied, one cell missing, one group removed,
+which left a site 264.9 um from a group). On ``sbr`` it refused a copy with one
+spare inverter added.
+
+Release 1.0 unchanged
+---------------------
+
+``sbr`` was rebuilt in the working folder with the spare stage, the new
+settings and the checks in (commit 6420982), and compared with a build of the
+tag ``v1.0`` in a clone of its own. The synthesized netlist, every stage's DEF
+and the routed netlist have the same checksums:
+
+=======================  ==================================
+file                     md5 of both builds
+=======================  ==================================
+synth/synth.v            3cab42b0407e76e8a08634ebf97279ba
+layout/floorplan.def     8f0bc97f304c40e3458146481a52cafa
+layout/scan.def          c213242fc7fd6e5fc853732e45e4c641
+layout/pdn.def           f42fb6a218d5de3ccdb54772ab89f8da
+layout/placed.def        ef334283a2903405713dc8b6e554ba93
+layout/stitched.def      06ffc45643a386ca56151a9272b0acbe
+layout/cts.def           f9be491bc88c4e74b4cdcae74c339091
+layout/routed.def        58c7aaeda496e3db390e9c8a1bde2177
+layout/eco.def           e84d0bc2a594061c1a344cdb9d123d2b
+layout/final.def         e84d0bc2a594061c1a344cdb9d123d2b
+layout/final.v           9b8af2bcb457b9f6eca5a7ba2e744713
+=======================  ==================================
+
+The clean clone's build of ``sbr`` gave the same final DEF.
+
+Views and proofs
+----------------
+
+``make DESIGN=sbr3 check-model`` passed on the new views, every timed port
+within 30 ps of the flat block (``can_ready`` at setup, -30 ps) and every
+other interface within 7 ps. ``make DESIGN=sbr3 equiv-final`` merged 237 gate
+clones and proved the routed netlist, spare cells included, EQUIVALENT.
+
+Whole sign-off runs from a clean clone
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 206ab4f with
+an empty ``build/``. Both flows ran side by side. The first whole run of
+``sbr`` was killed by the kernel for memory during drc, while the extra-rule
+run shared the machine, so the loop was started again in the same clone with
+``-j 4`` (``signoff-sbr-1.1``, 91 minutes), and ``sbr3`` was run after it with
+the default cores (``signoff-sbr3-1.1``, 70 minutes). Both runs moved on to
+the files of 5076e74 in between, which change no input of sign-off.
+
+::
+
+  SIGNOFF PASS sbr: 31 passed; not applicable: frozen, levels, record
+  SIGNOFF PASS sbr3: 31 passed; not applicable: frozen, levels, record
+
+``sbr``'s figures equal 1.0's (setup +0.22485 ns, hold +0.080518 ns,
+36.676 mW), with 5,784 input cycles. Every project check and the model check
+passed on both. ``sbr3`` by mode and corner (sign-off's timing tables):
+
+======  ======  ==========  =========
+mode    corner  setup (ns)  hold (ns)
+======  ======  ==========  =========
+func    slow    +0.067      +0.315
+func    typ     +1.616      +0.171
+func    fast    +2.312      +0.092
+shift   slow    +23.892     +0.315
+shift   typ     +25.753     +0.171
+shift   fast    +26.806     +0.092
+======  ======  ==========  =========
+
+Power 56.4 mW on the sustained workload, IR drop 0.090% (1.08 mV) on the
+worse rail, die 8,917,595 um2 against the goal of 8,920,000. The checks on
+sign-off's parasitics (``make DESIGN=sbr3 checks``, in the same loop):
+
+=============  ==============  ==========
+domain         insertion (ns)  spread (ns)
+=============  ==============  ==========
+clk_core       2.975           0.466
+clk_half       2.843           0.401
+clk_quarter    2.860           0.386
+hclk           2.679           0.019
+ratio domains                  0.532
+=============  ==============  ==========
+
+::
+
+  cross-domain report: pass
+  clock arrival report: pass
+  targets: pass
+  SCAN SHIFT PASS (16 chains, 1917 shift cycles of 40.0 ns)
+  reset X on rtl: pass
+  reset X on synth: pass
+  reset X on final: pass
+  gating count: pass
+  SCAN ENABLE PASS
+  spare check: passed
+
+Gating is 99.6% with 799 gates, and scan enable has +13.155 ns of setup and
++0.137 ns of hold at 23,986 enables.
+
+The kit's extra DRC rules
+-------------------------
+
+``signoff run signoff/sbr3-extra-rules.toml --only drc`` ran on the final
+``sbr3`` layout from 05:48 to 08:41 (2 h 53 min), pinned to four CPUs, beside
+the other runs of the session. It ended ERROR, not PASS:
+
+::
+
+  ERROR drc          2 of 3 items passed, 10401 s
+          error run: klayout exited with -9: ... see .../drc/extra0.log
+
+=========================  ============  =======  =============================
+rule group                 time (s)      markers  result
+=========================  ============  =======  =============================
+main rules, front end      1,792         0        complete
+main rules, wells          1,772         0        complete
+main rules, back end       1,837         0        complete
+extra rules, part 1        1,870         0        complete
+extra rules, part 2        4,507         0        complete
+extra rules, part 3        4,027         0        complete
+extra rules, part 4        7,593         0        complete
+extra rules, part 5        2,627         0        complete
+extra rules, part 0        (killed)      -        not complete
+=========================  ============  =======  =============================
+
+Part 0 (seal ring, pad, device and resistor rules, implant, contact-bar, well
+and filler rules) was killed by the kernel for memory after about 2 h 50 min,
+while two whole sign-off runs and CI ran beside it, and was not run again.
+So no marker was found in what completed, and part 0 of the extra rules is not
+checked on ``sbr3``. The same run on ``sbr``'s 1.0 layout was started at the
+same time and stopped by hand after 55 minutes to free memory. Its part 1
+had finished with no marker, and nothing else of it completed. The release
+bars leave the extra rules out at this size.
+
+Release runs
+------------
+
+``signoff run signoff/sbr3.toml --release`` ran on that build
+(``release-sbr3-1.1``, 10:29 to 11:32, 62 minutes):
+
+::
+
+  PASS  faults       4 of 4 items passed, 414 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS sbr3: 32 passed; not applicable: frozen, levels
+
+The release left out the extra DRC rules, as it does above 10,000 cells, and
+density was not checked. ``sbr``'s release run was not repeated for 1.1,
+because the session ran out of time. Its whole run above passed with 1.0's
+figures on the same DEF as 1.0.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 5076e74 passed
+(exit 0) in 77 min 42 s, both designs side by side. Two whole sign-off runs
+and the extra-rule DRC shared the machine during it, so the time is not the
+45-minute figure that CI should keep to. The earlier run of 57e7b9c took
+37 min 50 s alone, and the steps added since (spare stage, spare checks and
+the damaged spare copy) take about two minutes. Both routed netlists were
+proved EQUIVALENT. The commits after 5076e74 change documents and records only.
