@@ -33,10 +33,10 @@ signoff-sbr3-pass3,2026-12-23,0034625,signoff,0.411,0,0.070,0,0,5553637
 signoff-sbr-rebuild,2026-12-23,9a13a96,signoff,0.225,0,0.081,0,0,3791145
 signoff-sbr3-head,2026-12-23,8f94034,signoff,0.411,0,0.070,0,0,5553637
 ci-both-designs,2026-12-23,57e7b9c,ci,,,,0,0,
-route-sbr3-spares,2026-12-23,6420982,eco,0.149,0,0.106,0,0,5574490
+route-sbr3-spares,2026-12-23,6420982,eco,0.149,0,0.106,0,0,
 signoff-sbr3-slack-spares,2026-12-23,6420982,signoff,0.067,0,0.092,0,0,
 signoff-sbr-1.1,2026-12-23,206ab4f,signoff,0.225,0,0.081,0,0,3791145
-signoff-sbr3-1.1,2026-12-23,206ab4f,signoff,0.067,0,0.092,0,0,5574490
+signoff-sbr3-1.1,2026-12-23,206ab4f,signoff,0.067,0,0.092,0,0,
 drc-sbr3-extra-rules,2026-12-23,206ab4f,drc,,,,,,
 ci-1.1,2026-12-23,5076e74,ci,,,,0,0,
-release-sbr3-1.1,2026-12-23,5076e74,release,0.067,0,0.092,0,0,5574490
+release-sbr3-1.1,2026-12-23,5076e74,release,0.067,0,0.092,0,0,
