@@ -40,3 +40,7 @@ signoff-sbr3-1.1,2026-12-23,206ab4f,signoff,0.067,0,0.092,0,0,
 drc-sbr3-extra-rules,2026-12-23,206ab4f,drc,,,,,,
 ci-1.1,2026-12-23,5076e74,ci,,,,0,0,
 release-sbr3-1.1,2026-12-23,5076e74,release,0.067,0,0.092,0,0,
+rebuild-sbr-1.1,2026-12-23,6420982,checksums,,,,0,0,
+drc-sbr-extra-rules,2026-12-23,0df013e,drc,,,,,,
+mutants-sbr,2026-12-23,69c5f99,mutants,,,,,,
+mutants-sbr3,2026-12-23,69c5f99,mutants,,,,,,
