@@ -86,6 +86,9 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/routed.odb $(call stamps,flow/eco.tcl flow/
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call stamps,flow/final.tcl)
 	$(call run_stage,final)
 
+# The final stage writes the DEF and the routed netlist after its checkpoint.
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+
 # The README's picture of the final layout, committed: doc/images/final.png for sbr and
 # doc/images/sbr3/final.png for the derivative.
 PICTURE_DIR = doc/images$(if $(filter sbr,$(DESIGN)),,/$(DESIGN))
@@ -149,12 +152,13 @@ check-spares: $(LAYOUT_DIR)/final.odb
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.odb
-	$(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff/$(DESIGN)-early
+	$(SIGNOFF_PIN) $(SIGNOFF) --early $(LAYOUT_DIR)/placed.def --out $(BUILD)/signoff/$(DESIGN)-early
 
 # A run with --only ends SIGNOFF PARTIAL even when a check fails, so the
 # verdict and every check line are read back: only PASS, N/A and pending
 # items may stand.
-SIGNOFF_PIN ?=
+SIGNOFF_CPUS ?=
+SIGNOFF_PIN = $(if $(SIGNOFF_CPUS),taskset -c $(SIGNOFF_CPUS))
 signoff_only = $(SIGNOFF_PIN) $(SIGNOFF) --only $(1) --out $(BUILD)/signoff/$(DESIGN)-$(2) > $(BUILD)/signoff/$(DESIGN)-$(2).log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF' $(BUILD)/signoff/$(DESIGN)-$(2).log; \
 	test $$status -eq 0 && ! grep -Eq '^(FAIL|ERROR) |^SIGNOFF (FAIL|ERROR)' $(BUILD)/signoff/$(DESIGN)-$(2).log
@@ -163,10 +167,17 @@ bench:
 	mkdir -p $(BUILD)/signoff
 	$(call signoff_only,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,bench)
 
-# The routed layout against its constraints, macros, supplies, wiring and slack.
-route-checks: $(LAYOUT_DIR)/final.odb
+# The routed layout against its constraints, macros, supplies, wiring and slack, as two runs side
+# by side: the wiring check, whose tiles run one after another, and the rest.
+route-checks: route-wiring route-timing
+
+route-wiring: $(LAYOUT_DIR)/final.odb
 	mkdir -p $(BUILD)/signoff
-	$(call signoff_only,sdc$(comma)constrained$(comma)exceptions$(comma)macros$(comma)grid$(comma)routing$(comma)slack,route)
+	$(call signoff_only,routing,route-wiring)
+
+route-timing: $(LAYOUT_DIR)/final.odb
+	mkdir -p $(BUILD)/signoff
+	$(call signoff_only,sdc$(comma)constrained$(comma)exceptions$(comma)macros$(comma)grid$(comma)slack,route-timing)
 
 # Every check of the sign-off command and the project's own, from a clean build, for both designs
 # by default. Their flows run side by side on CPUs of their own, and their whole sign-off runs one
@@ -187,11 +198,17 @@ design-signoff: gds views
 	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; $(MAKE) -k checks check-model || status=1; exit $$status
 
 # CI
-# Both designs run side by side, each pinned to CPUs of its own, and the flow keeps its fixed
-# thread count on either. Each design's log is printed when it ends.
+# Both designs run side by side. The flow of each and its wiring check, whose tiles run one after
+# another, are its longest path: they run on CPUs of their own, and the flow keeps its fixed thread
+# count. Every other target of design-test runs beside them on any CPU at a low priority, so
+# that it takes only what the longest paths leave. Each design's log is printed when it ends.
 CI_CPUS_sbr = 0-6
 CI_CPUS_sbr3 = 7-14
+CI_ALL_CPUS = 0-14
 CI_DESIGNS = sbr sbr3
+CI_JOBS = 10
+CI_BACKGROUND_TARGETS = bench early check-floorplan check-floorplan-fails route-timing check-spares gating gating-fails \
+  equiv-final gate-clones-fails
 
 test:
 	mkdir -p $(BUILD)
@@ -205,8 +222,23 @@ test:
 	done; exit $$status
 
 test-%:
-	$(MAKE) --no-print-directory DESIGN=$* TOOL_CPUS=$(CI_CPUS_$*) CHECK_CPUS=$(CI_CPUS_$*) \
-	  SIGNOFF_PIN='taskset -c $(CI_CPUS_$*)' design-test
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target DESIGN=$* TOOL_CPUS=$(CI_CPUS_$*) CHECK_CPUS=$(CI_CPUS_$*) \
+	  SIGNOFF_CPUS=$(CI_CPUS_$*) BACKGROUND='nice -n 10 taskset -c $(CI_ALL_CPUS)' design-test
+
+# With BACKGROUND set, the targets off the longest path run their commands under it.
+BACKGROUND ?=
+ifneq ($(strip $(BACKGROUND)),)
+$(CI_BACKGROUND_TARGETS): private SIGNOFF_PIN = $(BACKGROUND)
+$(CI_BACKGROUND_TARGETS): private PIN = $(BACKGROUND)
+$(CI_BACKGROUND_TARGETS): private CHECK_PIN = $(BACKGROUND)
+$(CI_BACKGROUND_TARGETS): private OPENROAD = $(BACKGROUND) openroad -no_init -no_splash -exit
+endif
+
+# The gating checks take the netlists as they stand. Within design-test they wait for them.
+ifneq ($(filter design-test,$(MAKECMDGOALS)),)
+gating: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v
+gating-fails: $(LAYOUT_DIR)/final.v
+endif
 
 design-test: bench place early check-floorplan check-floorplan-fails route-checks check-spares gating gating-fails equiv-final \
   $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
@@ -214,7 +246,7 @@ design-test: bench place early check-floorplan check-floorplan-fails route-check
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: synth floorplan scan pdn spares place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails check-spares early bench route-checks signoff design-signoff test design-test clean
+.PHONY: synth floorplan scan pdn spares place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails check-spares early bench route-checks route-wiring route-timing signoff design-signoff test design-test clean
 
 # PROJECT CHECKS
 include scripts/checks.mk
