@@ -90,6 +90,7 @@ Results
 design  number  run                                       gates (s)  proof against the original RTL
 ======  ======  ========================================  =========  ================================
 sbr     8       top, parity_one_remaining_bit_four        77         no answer, search ended at 717 s
+sbr     8       top, same, 2,700 s and four threads       84         no answer, search ended at 1,879 s
 sbr     11      top, gather_target_gate_test_enable_high  74         no answer, search ended at 699 s
 sbr     17      top, params_zero_steps_unflagged          51         no answer, search ended at 728 s
 sbr     17      unit ``sbr_rate_params``                  1          **EQUIVALENT**, 21 s
@@ -100,6 +101,10 @@ sbr3    23      top, params_zero_steps_unflagged          85         no answer, 
 sbr3    23      unit ``sbr_rate_params``                  1          **EQUIVALENT**, 21 s
 sbr3    106     top, spread_read_word_unreset             98         not equivalent, 18 s
 ======  ======  ========================================  =========  ================================
+
+The second run of 8 was made later on commit ced4760 with
+``MUTANT_BUDGET_S=2700 TOOL_THREADS=4`` on CPUs 11 to 14, beside other
+runs. Its gates proof again answered equivalent, in 84 s.
 
 Every gates proof answered equivalent. Each run without an answer used up
 its share of the budget in the search for a relation between the registers

@@ -185,6 +185,12 @@ same time and stopped by hand after 55 minutes to free memory. Its part 1
 had finished with no marker, and nothing else of it completed. The release
 bars leave the extra rules out at this size.
 
+A second run (``drc-sbr3-extra-rules-2``, ``-j 3``, from 17:03) shared the
+machine with ``sbr``'s release run and then CI. Extra parts 1 and 2 finished
+again with no marker. Part 0 was killed by the kernel for memory once more at
+19:30, after 2 h 8 min at about 6.6 GB, and the run was stopped by hand at
+19:33, since it could only end ERROR.
+
 Release runs
 ------------
 
@@ -198,17 +204,64 @@ Release runs
   SIGNOFF PASS sbr3: 32 passed; not applicable: frozen, levels
 
 The release left out the extra DRC rules, as it does above 10,000 cells, and
-density was not checked. ``sbr``'s release run was not repeated for 1.1,
-because the session ran out of time. Its whole run above passed with 1.0's
-figures on the same DEF as 1.0.
+density was not checked.
+
+``sbr``'s release run was made later, from a fresh clone of ced4760 with an
+empty ``build/``: ``make DESIGN=sbr gds views`` on CPUs 0 to 6, then
+``signoff run signoff/sbr.toml --release -j 4`` pinned to the same CPUs
+(``release-sbr-1.1``, 17:15 to 18:43, 88 minutes, with the extra-rule DRC of
+``sbr3`` on four other CPUs beside it):
+
+::
+
+  PASS  drc          3 of 3 items passed, 2682 s
+  PASS  mutants      2 of 2 items passed, 4708 s
+  PASS  faults       4 of 4 items passed, 540 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS sbr: 32 passed; not applicable: frozen, levels
+
+Its figures equal 1.0's: setup +0.22485 ns, hold +0.080518 ns, 36.676 mW,
+die 6,066,664 um2 (``6.0667e+06``), 85,468 synthesized cells and 68,858 timed
+endpoints, with 5,784 input cycles from the colliding workload. The
+synthesized netlist, every stage's DEF and the routed netlist of that build
+have the md5 sums of the table above (``md5sum -c`` against the v1.0 build).
 
 CI
 --
 
-``.ci/run`` with an empty ``HOME`` on a clean clone of 5076e74 passed
-(exit 0) in 77 min 42 s, both designs side by side. Two whole sign-off runs
-and the extra-rule DRC shared the machine during it, so the time is not the
-45-minute figure that CI should keep to. The earlier run of 57e7b9c took
-37 min 50 s alone, and the steps added since (spare stage, spare checks and
-the damaged spare copy) take about two minutes. Both routed netlists were
-proved EQUIVALENT. The commits after 5076e74 change documents and records only.
+``.ci/run`` with an empty ``HOME`` on a clean clone of 3bd7f4d passed
+(exit 0) in 68 min 55 s on a quiet machine, against the 45 minutes that CI
+should keep to. Its file times show where the time went on ``sbr3``, which
+ended last: the bench 11.7 min, synthesis and the flow 10.8 min, the early
+run and the floorplan checks 6.7 min, the routed checks 36 min, gating and
+the routed-netlist proof 4.5 min, all one after another. Within the routed
+checks, the routing check ran its nine tiles one after another, four
+threads each, whatever cores the run was given, from 3 minutes after the
+start to the end (33 min).
+
+Commit 376cefc splits the routed checks into two sign-off runs,
+``route-wiring`` (the routing check alone) and ``route-timing`` (sdc,
+constrained, exceptions, macros, grid and slack), and runs design-test with
+parallel jobs. Each design's flow and wiring check stay on CPUs of their own,
+the flow with its fixed thread count, and the other targets run beside them
+at nice 10 on any CPU. ``.ci/run`` on a clean clone of 376cefc passed (exit
+0) in 48 min 11 s. The extra-rule DRC of ``sbr3`` ran beside it at nice 19 on
+four CPUs for the first 29 minutes, and again, at nice 5 on CPUs 0 to 6,
+from minute 40.
+
+======================================  ==========  ==========
+step                                    sbr         sbr3
+======================================  ==========  ==========
+final layout, from the start            9.9 min     15.9 min
+wiring check                            1,372 s     1,929 s
+the other routed checks                 1,250 s     1,645 s
+bench, coverage and mutants             1,206 s     1,335 s
+design's end, from the start            32.8 min    48.2 min
+======================================  ==========  ==========
+
+The longest path is ``sbr3``'s flow and then its wiring check, whose nine
+tiles take about 3.4 minutes each: 11 minutes of flow on a quiet machine
+(the run of 3bd7f4d) and 32 of wiring check make about 43 minutes, which no
+parallel schedule can shorten without leaving a check out. Both routed
+netlists were proved EQUIVALENT, and the log shows each damaged copy
+refused with the message that its target looks for.

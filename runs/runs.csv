@@ -44,3 +44,7 @@ rebuild-sbr-1.1,2026-12-23,6420982,checksums,,,,0,0,
 drc-sbr-extra-rules,2026-12-23,0df013e,drc,,,,,,
 mutants-sbr,2026-12-23,69c5f99,mutants,,,,,,
 mutants-sbr3,2026-12-23,69c5f99,mutants,,,,,,
+mutant-proof-sbr-8-long,2026-12-23,ced4760,mutants,,,,,,
+release-sbr-1.1,2026-12-23,ced4760,release,0.225,0,0.081,0,0,
+drc-sbr3-extra-rules-2,2026-12-23,ced4760,drc,,,,,,
+ci-1.1-parallel,2026-12-23,376cefc,ci,,,,0,0,
