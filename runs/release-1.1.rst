@@ -191,6 +191,27 @@ again with no marker. Part 0 was killed by the kernel for memory once more at
 19:30, after 2 h 8 min at about 6.6 GB, and the run was stopped by hand at
 19:33, since it could only end ERROR.
 
+A third run (``drc-sbr3-extra-rules-3``, ``-j 6``, from 19:44) shared the
+machine with the last 8 minutes of the CI run above and, from 20:19 to
+21:07, with a CI trial. The kit's deck started at 19:58. When this record was written, at
+22:40, these parts had finished with no marker:
+
+=========================  ========  =======
+rule group                 time (s)  markers
+=========================  ========  =======
+main rules, front end      1,545     0
+main rules, wells          1,283     0
+main rules, back end       1,595     0
+extra rules, part 1        2,793     0
+extra rules, part 2        4,850     0
+extra rules, part 4        7,684     0
+extra rules, part 5        2,590     0
+=========================  ========  =======
+
+Part 0 was still running after 2 h 42 min at a steady 6.6 GB, and part 3 had
+run for 55 minutes. The run was then stopped, so it has no verdict, and part 0
+of the extra rules is still not checked on ``sbr3``.
+
 Release runs
 ------------
 

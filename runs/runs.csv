@@ -48,3 +48,4 @@ mutant-proof-sbr-8-long,2026-12-23,ced4760,mutants,,,,,,
 release-sbr-1.1,2026-12-23,ced4760,release,0.225,0,0.081,0,0,
 drc-sbr3-extra-rules-2,2026-12-23,ced4760,drc,,,,,,
 ci-1.1-parallel,2026-12-23,376cefc,ci,,,,0,0,
+drc-sbr3-extra-rules-3,2026-12-23,ced4760,drc,,,,,,
