@@ -212,6 +212,45 @@ Part 0 was still running after 2 h 42 min at a steady 6.6 GB, and part 3 had
 run for 55 minutes. The run was then stopped, so it has no verdict, and part 0
 of the extra rules is still not checked on ``sbr3``.
 
+The fourth run (``drc-sbr3-extra-rules-4``, ``-j 6``, from 23:57 on 23 December to
+01:36 on 24 December, 98 min 30 s) had the machine to itself for its first 75 minutes.
+It ran on a later machine of the same kind, which ran the flow about 2.5 times
+faster than the one above. ``sbr3`` was first built there from an empty
+``build/`` on commit 0ce7a6f (``make DESIGN=sbr3 gds``, 7 min 9 s, with
+``sbr``'s build beside it). The sign-off checks of slack, electrical, clocks,
+power and IR drop then ran on that build (``sbr3-figures``, 16 min). Their
+figures equal those of ``signoff-sbr3-1.1`` to every recorded digit: setup
++0.067267 ns, hold +0.091844 ns, 56.4212 mW and 0.0898% of drop. So this is
+the signed-off layout (its final DEF's md5 is
+``39344004802e14b107f2ae10749252ff``). A CI trial (below) shared the machine
+with part 0 for its last 24 minutes. The run ended in a pass:
+
+::
+
+  PASS  drc          3 of 3 items passed, 5906 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+=========================  ========  ==================  =======
+rule group                 time (s)  peak memory (GB)    markers
+=========================  ========  ==================  =======
+main rules, front end      736       6.1                 0
+main rules, wells          633       2.8                 0
+main rules, back end       783       4.7                 0
+extra rules, part 0        5,457     7.8                 0
+extra rules, part 1        831       2.3                 0
+extra rules, part 2        1,629     3.1                 0
+extra rules, part 3        1,623     3.9                 0
+extra rules, part 4        2,668     5.3                 0
+extra rules, part 5        1,068     5.8                 0
+=========================  ========  ==================  =======
+
+The times and peaks are the kit's deck's own lines in each log. The deck ran
+862 rules, and its every part reports 0 errors. The main and all extra rules
+are therefore checked on ``sbr3``'s final layout, with no marker. The density
+rules were not run (the layout has filler cells and no metal fill), and the
+two kinds of memory macro are the kit's black boxes.
+
 Release runs
 ------------
 
@@ -286,3 +325,30 @@ tiles take about 3.4 minutes each: 11 minutes of flow on a quiet machine
 parallel schedule can shorten without leaving a check out. Both routed
 netlists were proved EQUIVALENT, and the log shows each damaged copy
 refused with the message that its target looks for.
+
+CI on the later machine (``ci-1.1-rerun``) was run on a clean clone of
+0ce7a6f, whose CI files are those of 376cefc. ``.ci/run`` with an empty
+``HOME`` passed (exit 0) in 1,652 s (27.5 min), from 01:12 to 01:40 on
+24 December. Part 0 of the extra-rule DRC above ran beside it on one CPU
+(7.8 GB) for its first 24 minutes, and nothing else did. Times from the
+start, from the file times and each check's own line:
+
+======================================  ==========  ==========
+step                                    sbr         sbr3
+======================================  ==========  ==========
+final layout, from the start            5.5 min     9.1 min
+wiring check                            570 s       926 s
+the other routed checks                 817 s       1,099 s
+bench, coverage and mutants             828 s       966 s
+design's end, from the start            19.2 min    27.5 min
+======================================  ==========  ==========
+
+The schedule is unchanged. Here ``sbr3``'s other routed checks, which run at
+low priority from the final layout on, ended last, 3 minutes after its wiring
+check. The routing check on ``sbr3`` works in three strips of the die
+at each of three tile sizes, nine runs one after another of four threads,
+which took 1 to 1.6 minutes each here, against about 3.4 before. The same
+commit took 48 min 11 s on the earlier machine (``ci-1.1-parallel``, with
+the extra-rule DRC beside it), so the time is within the 45 minutes on this
+machine by its speed, not by a change of the project. On a machine as slow
+as the earlier one it would again be over.

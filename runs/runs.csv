@@ -49,3 +49,6 @@ release-sbr-1.1,2026-12-23,ced4760,release,0.225,0,0.081,0,0,
 drc-sbr3-extra-rules-2,2026-12-23,ced4760,drc,,,,,,
 ci-1.1-parallel,2026-12-23,376cefc,ci,,,,0,0,
 drc-sbr3-extra-rules-3,2026-12-23,ced4760,drc,,,,,,
+drc-sbr3-extra-rules-4,2026-12-24,0ce7a6f,drc,,,,,0,
+sbr3-figures,2026-12-24,0ce7a6f,signoff,0.067,0,0.092,,,
+ci-1.1-rerun,2026-12-24,0ce7a6f,ci,,,,0,0,
