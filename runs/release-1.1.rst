@@ -251,6 +251,37 @@ are therefore checked on ``sbr3``'s final layout, with no marker. The density
 rules were not run (the layout has filler cells and no metal fill), and the
 two kinds of memory macro are the kit's black boxes.
 
+``sbr``'s 1.0 layout was then checked the same way
+(``signoff run signoff/sbr-extra-rules.toml --only drc -j 6``,
+``drc-sbr-extra-rules-2``, 01:41 to 02:43 on 24 December, 62 min 20 s).
+Its build, from the same empty ``build/`` on commit 0ce7a6f, has 1.0's md5
+sums for the synthesized netlist, all ten stage DEFs and the routed netlist
+(the table above). The partial sign-off run of ``sbr3`` shared the machine
+with its first 17 minutes. It passed with no marker:
+
+::
+
+  PASS  drc          3 of 3 items passed, 3735 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+=========================  ========  ==================  =======
+rule group                 time (s)  peak memory (GB)    markers
+=========================  ========  ==================  =======
+main rules, front end      505       4.2                 0
+main rules, wells          378       2.0                 0
+main rules, back end       528       3.2                 0
+extra rules, part 0        3,406     5.6                 0
+extra rules, part 1        562       1.7                 0
+extra rules, part 2        1,094     2.1                 0
+extra rules, part 3        1,106     2.6                 0
+extra rules, part 4        1,753     3.6                 0
+extra rules, part 5        692       4.0                 0
+=========================  ========  ==================  =======
+
+So the main and extra rules hold on both designs' final layouts. The density
+rules were run on neither.
+
 Release runs
 ------------
 
