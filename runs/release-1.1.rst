@@ -383,3 +383,8 @@ commit took 48 min 11 s on the earlier machine (``ci-1.1-parallel``, with
 the extra-rule DRC beside it), so the time is within the 45 minutes on this
 machine by its speed, not by a change of the project. On a machine as slow
 as the earlier one it would again be over.
+
+A second run on a clean clone of 201f171 (``ci-1.1-rerun-2``, records only
+changed since 0ce7a6f), with the machine to itself, passed in 1,650 s
+(27.5 min), from 02:58 to 03:25. Both final DEFs had the md5 sums above, and
+the routing check took 563 s on ``sbr`` and 964 s on ``sbr3``.

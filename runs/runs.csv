@@ -53,3 +53,4 @@ drc-sbr3-extra-rules-4,2026-12-24,0ce7a6f,drc,,,,,0,
 sbr3-figures,2026-12-24,0ce7a6f,signoff,0.067,0,0.092,,,
 ci-1.1-rerun,2026-12-24,0ce7a6f,ci,,,,0,0,
 drc-sbr-extra-rules-2,2026-12-24,0ce7a6f,drc,,,,,0,
+ci-1.1-rerun-2,2026-12-24,201f171,ci,,,,0,0,
