@@ -1550,6 +1550,70 @@ else its clock is tied and no clock reaches it. Either needs checks and
 figures of its own, which this release does not take on. A fix that needs a
 new register therefore changes base layers.
 
+ECO 1
+-----
+
+Release 1.1 of ``sbr3`` is taped out. ECO 1 changes it in the metal and via
+layers alone, as revision 1 of the block. ``sbr`` 1.0 and ``sbr3`` 1.1 as built
+are revision 0.
+
+========================  =========================  =====================
+item                      revision 0                 revision 1
+========================  =========================  =====================
+builds                    ``sbr`` 1.0, ``sbr3`` 1.1  ``sbr3`` after ECO 1
+``can_tag``, flagged TTI  context's ``out_tag``      0
+``can_tag``, other TTIs   context's ``out_tag``      context's ``out_tag``
+ID                        0x5342_5202, 0x5342_5203   0x5342_5213
+========================  =========================  =====================
+
+The canceller keeps tag 0 for nothing to subtract, so a flagged TTI, whose
+chips are zero, no longer carries the tag of a good context. The eight
+``can_tag`` registers of the spreader load the selected descriptor's
+``out_tag`` AND NOT its ``squash`` bit, at the edge at which the ``squash``
+register loads that bit, with their names, reset and clock unchanged. ID[7:4]
+becomes the revision and ID[3:0] keeps ``NUM_PIPES``. No port or register is
+added.
+
+The released RTL, model and bench stay frozen. The changes are patches under
+``eco/sbr3-eco1/``, which ``make DESIGN=sbr3-eco1 sources`` applies to copies
+under ``build/sbr3-eco1/src``, and ``designs/sbr3-eco1.json`` names the copies.
+Synthesis of the patched RTL (``make DESIGN=sbr3-eco1 synth``) is the reference
+of the ECO's equivalence check: 128,250 cells with the same 23,184 registers as
+release 1.1.
+
+The patched model gives tag 0 for a flagged TTI. The patched bench reads the
+revision that it expects in ID from ``+id_revision=N`` (1 unless given) and
+adds ``+test=flag_sequence``: a good, a flagged and a good TTI back to back on
+every pipeline with tags 0x21, 0x35 and 0x47, the flagged one long on pipeline
+0, short on 1 and with a bad context on 2, and good TTIs of S = 320 on 1xSF4,
+the shortest. A wrong ``can_tag`` is reported with its pipeline, TTI and beat,
+and the first one of each pipeline is shown even past the message limit. Four
+runs in the four-state simulator check the ECO, the netlists with the kit's
+cell models and no timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target (``DESIGN=sbr3-eco1``)
+     - Bench on
+     - Outcome
+   * - ``eco-bench-rtl``
+     - patched bench, patched RTL
+     - pass
+   * - ``eco-bench-netlist``
+     - patched bench, ECO netlist
+     - pass
+   * - ``eco-bench-old-on-eco``
+     - 1.1 bench, ECO netlist
+     - fail at ID
+   * - ``eco-bench-new-on-old``
+     - patched bench expecting revision 0, 1.1 netlist
+     - fail at the first beat of the flagged TTI of each pipeline, only there
+
+A target that expects a failure passes only on a failed bench with the
+expected lines in its log. Their runs are recorded in ``runs/eco1.rst``.
+
 
 Risks
 =====
