@@ -42,11 +42,12 @@ $(FINAL_EQUIV_DIR)/damaged.v: $(FINAL_EQUIV_DIR)/merged.v
 	grep -q 'damaged_inverter (.A(' $@.partial
 	mv $@.partial $@
 
-# $(call final_equiv_job,NETLIST,NAME) writes NAME.yaml, which proves NETLIST of the folder below.
+# $(call final_equiv_job,NETLIST,NAME[,REFERENCE]) writes NAME.yaml, which proves NETLIST of the
+# folder below against REFERENCE there (reference.v by default).
 final_equiv_job = printf '%s\n' \
   "input_paths:" \
-  "  - ['final_equiv/reference.v', 'final_equiv/reference.v.boxes']" \
-  "  - ['final_equiv/$(1)', 'final_equiv/reference.v.boxes']" \
+  "  - ['final_equiv/$(or $(3),reference.v)', 'final_equiv/$(or $(3),reference.v).boxes']" \
+  "  - ['final_equiv/$(1)', 'final_equiv/$(or $(3),reference.v).boxes']" \
   "verilog_design1_top: sbr_top" \
   "verilog_design2_top: sbr_top" \
   "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]" \
@@ -78,3 +79,28 @@ equiv-final-fails: $(FINAL_REFERENCE) $(FINAL_EQUIV_DIR)/damaged.v
 	  if [ $$status -ne 1 ]; then echo "damaged netlist: exit $$status, not 1 (not equivalent)"; exit 1; fi
 
 .PHONY: equiv-final equiv-final-fails
+
+# RELEASED REFERENCE OF AN ECO
+# The ECO netlist is also proved against the released RTL, which must fail exactly at the
+# registers that the ECO changes: the 24 can_tag registers and ahb_hrdata[4].
+ifdef ECO_BASE
+ECO_BASE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(ECO_BASE).json"))["files"]))')
+ECO_CHANGED_POINTS = eco/$(DESIGN)/changed_points.txt
+
+$(FINAL_EQUIV_DIR)/released.v: $(call stamps,$(ECO_BASE_RTL))
+	mkdir -p $(FINAL_EQUIV_DIR)
+	$(PIN) gatesyn ref --top sbr_top -G NUM_PIPES=$(NUM_PIPES) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --remove-port scan_out --findings $(FINAL_EQUIV_DIR)/released_findings.txt -o $@ $(ECO_BASE_RTL) \
+	  > $(FINAL_EQUIV_DIR)/released.log 2>&1 || { tail -n 20 $(FINAL_EQUIV_DIR)/released.log; exit 1; }
+
+# Only a verdict of not equivalent counts, and its unproved points must be the changed registers.
+equiv-released: $(FINAL_EQUIV_DIR)/released.v $(FINAL_EQUIV_DIR)/merged.v $(ECO_CHANGED_POINTS)
+	$(call final_equiv_job,merged.v,equiv_released,released.v)
+	cd $(realpath $(EQUIV_DIR)) && $(PIN) eqcheck --config equiv_released.yaml > equiv_released.out 2>&1; \
+	  status=$$?; grep 'Verdict' equiv_released.log || tail -n 20 equiv_released.out; \
+	  if [ $$status -ne 1 ]; then echo "ECO netlist against the released RTL: exit $$status, not 1 (not equivalent)"; exit 1; fi
+	python3 -B tools/equiv_points.py $(EQUIV_DIR)/equiv_released.json --expect $(ECO_CHANGED_POINTS) \
+	  --out $(EQUIV_DIR)/equiv_released_points.txt
+endif
+
+.PHONY: equiv-released
