@@ -299,36 +299,69 @@ Metal-only fixes
 
 The derivative ``sbr3`` carries 107 groups of spare gates on a grid of about
 280 um, so every logic placement site lies within 200 um of a group (plan,
-section "Spare cells"). Release 1.0 (``sbr``) has none, so any logic fix to
-it changes base layers.
+section "Spare cells"). Release 1.0 (``sbr``) has none, so any logic fix to it
+changes base layers.
 
-A fix on ``sbr3`` takes these steps:
+ECO 1 on sbr3
+-------------
 
-* Synthesize the changed RTL and compare it with the released netlist to find
-  the changed cones.
-* Pick spares of the needed cells from the groups nearest the cones, and edit
-  the released database: take each chosen input off its tie net, connect the
-  spare's pins to the logic nets, and leave cells, places and fill as they are.
-* Route only the changed nets in the metal layers, extract, and run a whole
-  sign-off of the changed layout with the fix's RTL as ``files.synth``.
+ECO 1 is revision 1 of ``sbr3``, made on release 1.1 in the metal and via
+layers alone. What the chip sees change:
 
-The fix's own sign-off configuration holds the layout to the release with a
-``[frozen]`` table. Its start is the final DEF of the release, rebuilt from the
-tag ``v1.1`` in a folder of its own (the build is repeatable, so it equals the
-released one).
+* No port, pin or pin position changes, and the abstract, the outline, the
+  cells and the clock tree are those of 1.1.
+* A TTI flagged long, short or bad context carries ``can_tag`` = 0 on all of
+  its 960 beats, and its chips stay zero. Every other TTI carries its
+  context's ``out_tag`` as before. Software must give no good context an
+  ``out_tag`` of 0.
+* ID reads 0x5342_5213: revision 1 in ID[7:4], ``NUM_PIPES`` in ID[3:0].
+  ``sbr`` 1.0 and ``sbr3`` 1.1 read revision 0.
+* The layers that change are Metal1 to Metal5 and Via1 to Via4. Every base
+  layer, TopMetal1, TopMetal2 and their vias are those of 1.1.
+* 29 spares in 16 groups are used: 24 ``mux2_2`` in 12 groups in the east of the core,
+  three ``buf_4`` near the pipelines' ingest, and one ``inv_2`` and one
+  ``a21oi_1`` in the group by the AHB logic. 2,860 spares are left, among
+  them 190 ``mux2_2`` and 104 ``buf_4``, and 91 groups are untouched.
+
+The run record ``runs/eco1.rst`` lists every spare, pin and net of the change.
+
+How a fix is made
+-----------------
+
+A fix takes these steps, which ECO 1 followed:
+
+* The changed RTL, model and bench are patches under ``eco/NAME/``, applied by
+  make to copies, so that the released RTL and scripts stay as they are and
+  ``make DESIGN=sbr3`` still rebuilds the 1.1 database, which is the start.
+* A script makes the plan by query on that database: the nets to tap, the
+  spares of the nearest groups and every pin to move. The plan is routed as a
+  trial with every other net held, and spares that the router cannot reach
+  cleanly are passed over. The plan is committed before the ECO runs, and the
+  ECO stage derives it again and stops if it differs.
+* The ECO stage moves the pins, routes only the plan's nets and writes the
+  database, DEF, netlist and GDS. The router moves other nets' wires to make
+  way unless they are held, so every other net is held as a special net while
+  the plan's nets are routed.
+* The fix has its own sign-off configuration (``signoff/sbr3-eco1.toml`` for
+  ECO 1) with the release's limits, the patched RTL's netlist as
+  ``files.synth``, and a ``[frozen]`` table against the release's DEF:
 
 ::
 
     [frozen]
-    start = "build/release-1.1/sbr3/layout/final.def"
+    start = "build/sbr3/layout/final.def"
     keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-    layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-    reason = "a metal-only fix: spare cells are reconnected, and no cell, fill or clock tree changes"
+    layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-``base_layers`` holds every cell and fill cell in its place, and ``layers``
-lets only the signal metals and their vias change. ``netlist`` and ``logic``
-are left out, because the fix changes connections. The spare inputs that a fix
-takes off their ties stay fixed in place, so no ``except`` entry is needed.
+``base_layers`` holds every cell and fill cell in its place. ``layers`` names
+the layers whose wires must not change, so it names the power grid's layers
+above the signal stack and leaves Metal1 to Metal5 and Via1 to Via4 free.
+Goals on the figures ``cells_added``, ``cells_removed``, ``cells_resized``
+and ``cells_moved`` (0 each) and ``nets_rerouted`` (the plan's count) bound the
+change. A spare tie-high cell whose output was open counts as an added cell
+once it drives a net, so ECO 1 takes its constant from logic instead. The
+project's own mask-layer XOR (``make DESIGN=sbr3-eco1 base-layers``) shows
+the GDS equal to the release's on every base layer.
 
 Timing model
 ============
