@@ -113,3 +113,16 @@ reason = "an AHB-Lite slave treats IDLE and BUSY alike and NONSEQ and SEQ alike,
 
 # HAND-OFF VIEWS
 # The abstract and both timing models are committed, and make DESIGN=sbr3 views builds them again.
+# The ECO keeps 1.1's abstract, and its timing models differ from 1.1's. Both models are
+# committed, and make DESIGN=sbr3-eco1 views builds them again.
+[[rebuilt]]
+committed = "views/sbr3/sbr_top.lef"
+built = "build/sbr3-eco1/views/sbr_top.lef"
+
+[[rebuilt]]
+committed = "views/sbr3-eco1/sbr_top_slow.lib"
+built = "build/sbr3-eco1/views/sbr_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/sbr3-eco1/sbr_top_fast.lib"
+built = "build/sbr3-eco1/views/sbr_top_fast.lib"
