@@ -314,7 +314,7 @@ signoff:
 ECO_CHECKS = check-spares-eco-fails base-layers base-layers-fails eco-bench-netlist eco-bench-old-on-eco \
   eco-bench-new-on-old equiv-released equiv-released-fails eco-legs
 
-design-signoff: sources gds views
+design-signoff: sources synth gds views
 	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k checks check-model $(if $(ECO_BASE),$(ECO_CHECKS)) || status=1; exit $$status
 
@@ -373,11 +373,11 @@ eco-test: $(LAYOUT_DIR)/final.odb
 
 eco-design-test: eco-bench eco-route check-spares check-spares-eco-fails equiv-final
 
-eco-bench: sources
+eco-bench: sources $(SYNTH_NETLIST)
 	mkdir -p $(BUILD)/signoff
 	$(call signoff_only,lock$(comma)design$(comma)bench,bench)
 
-eco-route: $(LAYOUT_DIR)/final.odb
+eco-route: $(LAYOUT_DIR)/final.odb $(SYNTH_NETLIST)
 	mkdir -p $(BUILD)/signoff
 	$(call signoff_only,frozen$(comma)slack,route)
 

@@ -70,7 +70,6 @@
       "+test=ahb_reset",
       "+test=mixed +seed=3",
       "+test=mixed +seed=4",
-      "+test=mixed +seed=5",
       "+test=flag_sequence"
     ],
     "defines": [

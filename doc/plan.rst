@@ -1613,6 +1613,20 @@ cell models and no timing:
 
 A target that expects a failure passes only on a failed bench with the
 expected lines in its log. Their runs are recorded in ``runs/eco1.rst``.
+Sign-off takes at most twelve bench runs, so the ECO's design file runs 1.1's
+runs without the third seed of ``+test=mixed``, and the flag test.
+
+In the layout, each ``can_tag`` register gets a spare MUX2 in front of its D
+pin, with S on the net at the ``squash`` register's D pin (never its output,
+which holds the previous TTI's flag and has no reset), A0 on the old D net and
+A1 on its tie-low. One spare ``buf_4`` a pipeline carries the flag to its
+eight selects, so no net gets more than eight loads, and no path more than
+two added cells. ID bit 4 becomes its old D or the active-low ID read term of
+bit 9, through a spare ``inv_2`` and ``a21oi_1``. The spares come from the
+groups by their coordinates, and only the changed nets are routed, in Metal1
+to Metal5. ``flow/metal_eco.tcl`` is the stage, on ``sbr3``'s final database
+as make rebuilds it from the frozen RTL and scripts, and ``runs/eco1.rst``
+holds its plan.
 
 
 Risks
