@@ -1578,7 +1578,7 @@ The released RTL, model and bench stay frozen. The changes are patches under
 ``eco/sbr3-eco1/``, which ``make DESIGN=sbr3-eco1 sources`` applies to copies
 under ``build/sbr3-eco1/src``, and ``designs/sbr3-eco1.json`` names the copies.
 Synthesis of the patched RTL (``make DESIGN=sbr3-eco1 synth``) is the reference
-of the ECO's equivalence check: 128,250 cells with the same 23,184 registers as
+of the ECO's equivalence check: 128,238 cells (``release-1.2-eco``) with the same 23,184 registers as
 release 1.1.
 
 The patched model gives tag 0 for a flagged TTI. The patched bench reads the

@@ -76,6 +76,32 @@ The worst setup path is 1.1's +0.067 ns from ``u_ctx.memory_address[2]`` to
 the context macro's ``A_ADDR[2]``, far from every net of the plan. The tag and
 flag legs have over 3.8 ns, and the ID path over 2.8 ns.
 
+Slack after the ECO
+-------------------
+
+``make DESIGN=sbr3-eco1 eco-legs`` within ``release-1.2-eco``, on sign-off's
+slow parasitics of 1.1 (``release-1.2-build``) and of the ECO:
+
+=========================  ==============  ==============  ========================
+leg                        before (ns)     after (ns)      worst after
+=========================  ==============  ==============  ========================
+tag legs, pipeline 0       +4.198          +2.585          b7
+tag legs, pipeline 1       +3.978          +2.584          b4
+tag legs, pipeline 2       +4.111          +1.752          b0
+flag, pipeline 0           +4.221          +1.991          to ``can_tag``
+flag, pipeline 1           +4.170          +2.186          to ``can_tag``
+flag, pipeline 2           +3.860          +0.865          to ``can_tag``
+flag to ``squash``, worst  +3.860          +3.553          pipeline 2
+AHB ports to bit 4 (ID)    +3.207          +2.623          ``ahb_haddr``
+AHB ports to bit 9 (ID)    +2.859          +2.751          ``ahb_haddr``
+1.1's worst path           +0.067          +0.067          ``A_ADDR[2]``
+=========================  ==============  ==============  ========================
+
+Pipeline 2's flag, which runs from the ingest in the south-west to the MUX2
+groups, binds among the new legs at +0.865 ns. The worst path of the design
+is still 1.1's, now +0.0670 ns (+0.0673 before), and hold on the new legs
+only grew. The full table is ``build/sbr3-eco1/checks/legs.rst`` of the run.
+
 The plan
 --------
 
@@ -314,3 +340,228 @@ instance                                              pin  leaves               
 Passed over after a trial route: spare_x11_y05_21, Metal Spacing on Metal1 at (3217.59, 1490.89).
 
 Passed over after a trial route: spare_x11_y05_22, Metal Spacing on Metal1 at (3217.59, 1490.89).
+
+The ECO run
+-----------
+
+``make signoff`` ran on a clean clone of 3df1115 (run ``release-1.2-build``):
+``sbr`` and ``sbr3`` were built side by side and each gave SIGNOFF PASS, 30
+checks, with 1.0's final DEF (md5 e84d0bc2a594061c1a344cdb9d123d2b) and 1.1's
+(39344004802e14b107f2ae10749252ff). Their project checks passed. The ECO's
+sign-off in that run stopped without the patched netlist and with 13 bench
+runs against sign-off's twelve. After dee9f07 fixed both, ``make signoff
+SIGNOFF_DESIGNS=sbr3-eco1 SIGNOFF_FLAGS=--record`` on the same clone
+(``release-1.2-eco``) built the ECO and signed it off.
+
+The ECO stage derived the plan again, found it equal to the committed one,
+and routed its 75 nets with 161,915 other nets held. The router left no
+violation and no antenna violation. Global routing bridged 13 nets for
+antennas in metal, and no cell was added. The final DEF has md5
+9873c70745558c5a51c401406aa81bd9 in the clean clone and in the working
+build. The router's own extraction, before and after:
+
+============  ======  =============  =============
+clock         corner  setup before   setup after
+============  ======  =============  =============
+clk_core      slow    +0.149 ns      +0.149 ns
+hclk          slow    +2.759 ns      +2.608 ns
+clk_quarter   slow    +1.267 ns      +0.920 ns
+clk_half      slow    +0.297 ns      +0.296 ns
+============  ======  =============  =============
+
+Hold did not change at any corner by more than 0.2 ps. The router's
+extraction reads one pin over its capacitance limit, ``rebuffer5130/Y`` at
+0.300 pF, a neighbour of an ECO wire. Sign-off's extraction finds no pin over.
+
+Sign-off
+--------
+
+``release-1.2-eco``: SIGNOFF PASS, 30 checks, in 27.5 minutes. ``lock`` was
+not applicable in the clone, which has no lock beside it, and the release run
+below ran it. The figures, beside 1.1's (``signoff-sbr3-1.1``):
+
+===================================  ==============================  ==============================
+figure                               1.1                             ECO 1
+===================================  ==============================  ==============================
+setup, func, slow                    +0.067 ns                       +0.067 ns
+setup, func, typical                 +1.616 ns                       +1.615 ns
+setup, func, fast                    +2.312 ns                       +2.306 ns
+hold, func, slow                     +0.315 ns                       +0.315 ns
+hold, func, typical                  +0.171 ns                       +0.171 ns
+hold, func, fast                     +0.092 ns                       +0.092 ns
+setup, shift, slow / typical / fast  +23.892 / +25.753 / +26.806 ns  +23.869 / +25.739 / +26.798 ns
+hold, shift, slow / typical / fast   +0.315 / +0.171 / +0.092 ns     +0.315 / +0.171 / +0.092 ns
+power, sustained workload            56.42 mW                        56.43 mW
+static IR drop                       0.090% (1.078 mV)               0.090% (1.078 mV)
+synthesized cells                    126,917                         128,238
+===================================  ==============================  ==============================
+
+The frozen figures are cells added, removed, resized and moved 0 each, and 75
+nets rerouted against the plan's 75. The frozen check passed all 11 items:
+ports, pins, pin order, outline, placement, base layers, clock tree and the
+four layers above the signal stack. Equivalence of the ECO netlist with the
+patched RTL's netlist, the RTL check, the netlist bench (24 runs) and the
+mutants (100%, 95% in control logic) passed. DRC and LVS passed with no
+marker.
+
+Project checks
+--------------
+
+``make DESIGN=sbr3-eco1 checks`` and the ECO's own checks ran within
+``release-1.2-eco`` on sign-off's parasitics of the ECO layout:
+
+- Cross-domain timing, targets and scan enable passed. Scan shift passed
+  through all 16 chains (1,917 shift cycles), and the four-state reset
+  simulation passed on the patched RTL, its netlist and the ECO netlist.
+  The gating count passed (99.7%, 100.0% and 99.1% of the registers with an
+  enable, as 1.1).
+- Clock arrival, against 1.1's on the same clone:
+
+  ============  =========================  =========================
+  domain        1.1 insertion / spread     ECO insertion / spread
+  ============  =========================  =========================
+  clk_core      2.975 / 0.466 ns           2.975 / 0.466 ns
+  clk_half      2.843 / 0.401 ns           2.846 / 0.404 ns
+  clk_quarter   2.860 / 0.386 ns           2.860 / 0.386 ns
+  hclk          2.679 / 0.019 ns           2.679 / 0.019 ns
+  ratio domains 0.532 ns                   0.532 ns
+  ============  =========================  =========================
+
+  No clock wire changed (the frozen clock tree and the rerouted nets show
+  it), so the 3 ps on ``clk_half`` is coupling from ECO wires beside its
+  leaves.
+- The spare check against the plan passed: the 29 listed spares are
+  connected as planned, every other spare is tied and open, and 2,860 spares
+  are left (190 ``mux2_2``, 104 ``buf_4``, 106 ``a21oi_1``, 427 ``inv_2``).
+- The model check passed on the ECO's views: every timed port within 40 ps
+  of the flat block.
+- The spare check failed on its damaged copy, as it must, with these lines::
+
+    FAIL: planned pin spare_x04_y01_23/A is on spare_x04_y01_tie5, not on its planned net _017183_
+    FAIL: spare output spare_x00_y00_00/Y drives _129095_/A1
+
+- The mask-layer XOR of the ECO's GDS against 1.1's (``make base-layers``,
+  350 s, 1.7 GB) compared 34 layers: no base layer differs, and the nine
+  drawing layers Metal1 to Metal5 and Via1 to Via4 do. On a copy with one
+  ``inv_1`` moved by 2.4 um it failed on Activ, GatPoly, Cont, pSD and NWell.
+
+Views
+-----
+
+``make DESIGN=sbr3-eco1 views`` gives an abstract byte for byte equal to
+1.1's ``views/sbr3/sbr_top.lef``, which the configuration holds it to. The
+timing models differ: 322 of 686 pins at the slow corner have a figure that
+moved by more than 0.5 ps, the most the AHB control inputs (``ahb_hready``,
+``ahb_hsel``, ``ahb_hwrite``, ``ahb_htrans[1]``, 0.51 ns), which now reach
+the ID read term of bit 4. Both models are committed under
+``views/sbr3-eco1/`` and held to a fresh build.
+
+Release runs and CI
+-------------------
+
+- ``release-sbr3-eco1``: ``signoff run signoff/sbr3-eco1.toml --release`` in
+  the working checkout, on the layout of ``release-1.2-eco`` (same final DEF
+  md5), 31 min 51 s: SIGNOFF PASS, 32 checks, the lock and the record
+  included.
+- ``ci-1.2``: ``.ci/run`` with an empty HOME on a clean clone of dee9f07
+  passed in 29 min 45 s. ``sbr3``'s final layout came at 10 minutes, the ECO
+  stage took 1.5 minutes after it, and the ECO's bench, frozen check and
+  slack passed beside ``sbr3``'s routed checks. The project checks of
+  ``release-1.2-eco`` ran on light single-thread sessions beside it.
+
+Bench and equivalence
+---------------------
+
+- Sign-off's bench passed all twelve runs on the patched RTL, the flag test
+  with its good, flagged and good TTIs on every pipeline among them, and its
+  gate-level runs passed on the patched RTL's netlist and the ECO netlist
+  from three random starts and from all ones (``release-1.2-eco``).
+- ``eco-bench-netlist``: the patched bench's flag test on the ECO netlist
+  passed in 3 s.
+- ``eco-bench-old-on-eco``: the 1.1 bench on the ECO netlist failed at its
+  first ID read::
+
+    ERROR 207.700 ns: ID reads 0x53425213
+
+- ``eco-bench-new-on-old``: the patched bench with ``+id_revision=0`` on the
+  1.1 netlist went past ID and failed at the first beat of the flagged TTI on
+  each pipeline, and nowhere else::
+
+    ERROR 37666.860 ns: pipe 0 TTI 2 beat 0: can_tag 0x35, model 0x00, first beat of the flagged TTI on pipe 0 (long)
+    ERROR 37666.860 ns: pipe 1 TTI 2 beat 0: can_tag 0x35, model 0x00, first beat of the flagged TTI on pipe 1 (short)
+    ERROR 37666.860 ns: pipe 2 TTI 2 beat 0: can_tag 0x35, model 0x00, first beat of the flagged TTI on pipe 2 (bad context)
+
+- The four-state reset simulation on the ECO netlist passed (above).
+- Sign-off's ``equiv`` proved the ECO netlist equal to the patched RTL's
+  netlist, and the project's proof of the routed netlist against the patched
+  RTL (``make equiv-final``) ended EQUIVALENT in CI.
+- Against the released RTL, the whole proof answered NOT-EQUIVALENT at
+  ``ahb_hrdata[4]`` after 25 minutes (``equiv-released-whole``, on the
+  netlist of the ECO's trial layout with the same connections). ``make
+  equiv-released`` sweeps the points with registers paired by name: 29
+  compare points differ from the released RTL and 4 from the patched RTL.
+  Named by register, 27 differ from the released RTL, and the two of them
+  that also differ from the patched RTL are ``ahb_hreadyout`` and its
+  register, which the pairing without the proof's free registers marks. The
+  other 25 are exactly the 24 ``can_tag`` registers and ``ahb_hrdata[4]``.
+  With ``ahb_hrdata[4]`` left out of the expected list, the comparison
+  failed (``make equiv-released-fails``).
+
+What failed on the way
+----------------------
+
+Each of these was seen on a layout of the ECO before the plan above, in the
+working build.
+
+- The first fix of ID bit 4 took its constant one from the group's
+  ``tiehi``, whose output was open in 1.1. Sign-off's ``frozen`` check
+  (``eco-frozen-try1``) then counted one added cell, because a tie cell with
+  no connection is not in the start netlist. The fix now takes the one from
+  logic: an A21OI of the inverted old D and the active-low ID read.
+- The router moves other nets' sound wires to make way. With only the plan's
+  nets unrouted, 82 nets changed against the plan's 74 (``eco-frozen-try1``,
+  eight neighbours such as ``_058282_`` and ``net8310``), and holding the
+  other nets by ``dont_touch`` still changed nine. Holding every other net
+  as a special net while the plan's nets are routed changed exactly the
+  plan's nets.
+- With the other nets held, a plan that took MUX2 nearest the tag drivers
+  left pipeline 2's flag 4.8 mm long on one ``buf_4``: a slew of 2.89 ns at
+  eight selects against the library's 2.51 ns, in the router's extraction.
+  Taking the MUX2 nearest each flag buffer, within a window round the tag
+  bits, brought the flag's run under 3.4 mm and the slew under the limit.
+- With the other nets held, ``spare_x11_y05_21``'s output kept a Metal1
+  spacing violation against ``spare_x11_y05_22`` through every iteration of
+  the router, because the wire of ``_058282_`` crosses the group there. The
+  plan is therefore routed as a trial first, and spares at a violation are
+  passed over.
+- The sign-off configuration first named Metal1 to Metal5 and Via1 to Via4 in
+  ``[frozen] layers``, as the ECO's layers. The check holds the named layers
+  unchanged, so it failed on all nine (``eco-frozen-try1``). The
+  configuration now names the layers above the signal stack, TopMetal1,
+  TopMetal2 and their vias, which must not change, and ``base_layers`` holds
+  the cells.
+- The whole proof of the ECO netlist against the released RTL answered not
+  equivalent at ``ahb_hrdata[4]`` after 25 minutes (``equiv-released-whole``)
+  and lists only that first difference. The point sweeps of ``make
+  equiv-released`` list every point instead.
+- The project's session for the legs first read the kit's copy of the
+  standard-cell Liberty, and read every register path 83 ps under sign-off
+  (1.1's worst path at -0.016 ns against +0.067). Read with the flow's
+  libraries, as sign-off reads them, it gives sign-off's figures.
+
+Open
+----
+
+- Sign-off's ``[frozen] layers`` holds the layers that it names unchanged, so
+  the configuration names TopMetal1, TopMetal2 and their vias, not the signal
+  layers that the plan's targets list. ``base_layers`` and the mask-layer XOR
+  cover the cells and every base layer.
+- The proof against the released RTL rests on the point sweeps, with
+  ``ahb_hreadyout`` set apart as a mark of the pairing. The whole proof found
+  only its first difference.
+- The ECO's bench leaves out the third seed of ``+test=mixed``.
+- The project's timing checks read the kit's copy of the standard-cell
+  Liberty, 83 ps pessimistic on register paths against sign-off's.
+- Pipeline 2's flag leg has +0.865 ns, the least of the new legs, and its
+  one buffer drives about 3.4 mm.
+- The density rules were not run. No spare flip-flop exists.

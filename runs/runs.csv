@@ -54,3 +54,9 @@ sbr3-figures,2026-12-24,0ce7a6f,signoff,0.067,0,0.092,,,
 ci-1.1-rerun,2026-12-24,0ce7a6f,ci,,,,0,0,
 drc-sbr-extra-rules-2,2026-12-24,0ce7a6f,drc,,,,,0,
 ci-1.1-rerun-2,2026-12-24,201f171,ci,,,,0,0,
+eco-frozen-try1,2026-12-24,uncommitted,eco,,,,,0,
+eco-try6,2026-12-24,uncommitted,signoff,0.067,0,0.092,,0,
+release-1.2-build,2026-12-24,3df1115,signoff,,,,,,
+release-1.2-eco,2026-12-24,dee9f07,signoff,0.067,0,0.092,,0,2918626
+ci-1.2,2026-12-24,dee9f07,ci,,,,0,0,
+release-sbr3-eco1,2026-12-24,dee9f07,signoff,0.067,0,0.092,,0,2918626

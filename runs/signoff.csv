@@ -29,3 +29,18 @@ sbr3,setup_slack_ns,0.067267
 sbr3,synth_cells,126917
 sbr3,timed_endpoints,102418
 sbr3,wire_length_um,1.10848e+07
+sbr3-eco1,bench_tti_in_cycles,5785
+sbr3-eco1,bench_tti_out_cycles,960
+sbr3-eco1,cell_area_um2,2.91863e+06
+sbr3-eco1,core_area_um2,8.80647e+06
+sbr3-eco1,die_area_um2,8.91759e+06
+sbr3-eco1,excepted_endpoints,248
+sbr3-eco1,exceptions,16
+sbr3-eco1,hold_slack_ns,0.091834
+sbr3-eco1,max_delays_ns,6.5104
+sbr3-eco1,period_ns,6.5104
+sbr3-eco1,power_mw,56.4327
+sbr3-eco1,setup_slack_ns,0.066995
+sbr3-eco1,synth_cells,128238
+sbr3-eco1,timed_endpoints,102418
+sbr3-eco1,wire_length_um,1.11293e+07
