@@ -469,6 +469,46 @@ Release runs and CI
   slack passed beside ``sbr3``'s routed checks. The project checks of
   ``release-1.2-eco`` ran on light single-thread sessions beside it.
 
+The lines of ``release-sbr3-eco1``, its figures line cut::
+
+  PASS  lock         1 of 1 items passed, 2 s
+  PASS  rebuilt      3 of 3 items passed, 2 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 26 s
+  PASS  placement    3 of 3 items passed, 76 s
+  PASS  structure    7 of 7 items passed, 104 s
+  PASS  bench        16 of 16 items passed, 130 s
+  PASS  antenna      1 of 1 items passed, 168 s
+  PASS  grid         7 of 7 items passed, 181 s
+  PASS  crossings    8 of 8 items passed, 259 s
+  PASS  equiv        6 of 6 items passed, 363 s
+  PASS  macros       11 of 11 items passed, 367 s
+  PASS  coverage     3 of 3 items passed, 379 s
+  PASS  parasitics   3 of 3 items passed, 470 s
+  PASS  electrical   19 of 19 items passed, 478 s
+  PASS  corners      12 of 12 items passed, 493 s
+  PASS  slack        42 of 42 items passed, 496 s
+  PASS  mutants      2 of 2 items passed, 876 s
+  PASS  exceptions   3 of 3 items passed, 924 s
+  PASS  constrained  19 of 19 items passed, 932 s
+  PASS  clocks       22 of 22 items passed, 933 s
+  PASS  sdc          21 of 21 items passed, 950 s
+  PASS  gatesim      24 of 24 items passed, 978 s
+  PASS  frozen       11 of 11 items passed, 984 s
+  PASS  rtl          6 of 6 items passed, 1047 s
+  PASS  power        4 of 4 items passed, 1102 s
+  PASS  ir           2 of 2 items passed, 1391 s
+  PASS  routing      6 of 6 items passed, 1505 s
+  PASS  lvs          11 of 11 items passed, 1824 s
+  PASS  drc          3 of 3 items passed, 1888 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_tti_in_cycles=5785 bench_tti_out_cycles=960 synth_cells=1.2824e+05 die_area_um2=8.9176e+06 core
+  SIGNOFF PASS sbr3-eco1: 32 passed; not applicable: levels, faults
+
+
 Bench and equivalence
 ---------------------
 

@@ -60,3 +60,4 @@ release-1.2-build,2026-12-24,3df1115,signoff,,,,,,
 release-1.2-eco,2026-12-24,dee9f07,signoff,0.067,0,0.092,,0,2918626
 ci-1.2,2026-12-24,dee9f07,ci,,,,0,0,
 release-sbr3-eco1,2026-12-24,dee9f07,signoff,0.067,0,0.092,,0,2918626
+equiv-released-whole,2026-12-24,uncommitted,equiv,,,,,,
