@@ -14,42 +14,12 @@ NUM_PIPES = 3
 DESIGN_JSON = designs/sbr3.json
 PLACE_FROM = spares
 LIMITS = signoff/sbr3.limits.toml
-else ifeq ($(DESIGN),sbr3-eco1)
-# Metal-only ECO 1 on release 1.1: patched copies of the RTL, model and bench, and one stage on
-# sbr3's final database, which make rebuilds from the frozen RTL and scripts.
-NUM_PIPES = 3
-DESIGN_JSON = designs/sbr3-eco1.json
-ECO_BASE = sbr3
-ECO_BASE_DEF_MD5 = 39344004802e14b107f2ae10749252ff
-LIMITS = signoff/sbr3.limits.toml
 else
-$(error DESIGN is sbr, sbr3 or sbr3-eco1, not '$(DESIGN)')
+$(error DESIGN is sbr or sbr3, not '$(DESIGN)')
 endif
 
 include scripts/stamps.mk
 include tools/tools.mk
-
-# ECO SOURCES
-# An ECO's copies of the RTL, model and bench, with its patches applied in name order. Its design
-# file names the copies, so synthesis, the bench and sign-off read them like any other sources.
-ifdef ECO_BASE
-ECO_SOURCE_DIR = $(BUILD)/$(DESIGN)/src
-ECO_PATCHES = $(sort $(wildcard eco/$(DESIGN)/*.patch))
-ECO_ORIGINALS = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.v))
-ECO_COPIES = $(addprefix $(ECO_SOURCE_DIR)/,$(ECO_ORIGINALS))
-
-$(ECO_SOURCE_DIR)/patched.txt: $(call stamps,$(ECO_ORIGINALS) $(ECO_PATCHES))
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp --parents $(ECO_ORIGINALS) $(ECO_SOURCE_DIR)
-	for file in $(ECO_PATCHES); do patch -d $(ECO_SOURCE_DIR) -p1 -s --no-backup-if-mismatch < $$file || exit 1; done
-	cd $(ECO_SOURCE_DIR) && md5sum $(ECO_ORIGINALS) > patched.txt
-
-$(ECO_COPIES): $(ECO_SOURCE_DIR)/patched.txt ;
-$(call stamps,$(ECO_COPIES)): $(ECO_SOURCE_DIR)/patched.txt
-endif
-
-sources: $(if $(ECO_BASE),$(ECO_SOURCE_DIR)/patched.txt)
 
 # LAYOUT
 LAYOUT_DIR = $(BUILD)/$(DESIGN)/layout
@@ -75,7 +45,6 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-ifndef ECO_BASE
 $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(call stamps,flow/floorplan.tcl $(FLOW_SHARED) $(FUNC_SDC) $(LIMITS))
 	$(call run_stage,floorplan)
 
@@ -120,76 +89,6 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call stamps,flow/final.tcl)
 
 # The final stage writes the DEF and the routed netlist after its checkpoint.
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
-else
-# METAL-ONLY ECO
-# The ECO starts from the base design's final database as make rebuilds it from the frozen RTL
-# and scripts, and stops unless its DEF is the released one. The plan of spares, pins and nets
-# is written from that database by eco-plan and committed before the ECO runs; the ECO stage
-# derives it again and stops if the two differ.
-ECO_START_DIR = $(BUILD)/$(ECO_BASE)/layout
-ECO_PLAN = eco/$(DESIGN)/plan.tsv
-ECO_FLOW = flow/metal_eco.tcl flow/settings.tcl flow/stage.tcl flow/$(ECO_BASE).tcl flow/$(DESIGN).tcl
-
-$(ECO_START_DIR)/final.odb: FORCE
-	+$(MAKE) --no-print-directory DESIGN=$(ECO_BASE) final
-
-$(LAYOUT_DIR)/start.odb: $(ECO_START_DIR)/final.odb
-	test "$$(md5sum < $(ECO_START_DIR)/final.def | cut -c1-32)" = $(ECO_BASE_DEF_MD5) \
-	  || { echo "$(ECO_START_DIR)/final.def is not the released layout (md5 $(ECO_BASE_DEF_MD5))"; exit 1; }
-	mkdir -p $(REPORT_DIR)
-	cp $(ECO_START_DIR)/eco.spef $(LAYOUT_DIR)/start.spef
-	cp $(ECO_START_DIR)/reports/scan_chains.txt $(ECO_START_DIR)/reports/scan_order.txt $(REPORT_DIR)/
-	cp $< $@
-
-# Each trial routes the plan and lists the spares at the violations that it leaves, which the next
-# trial passes over, up to ECO_TRIALS trials.
-ECO_TRIALS = 4
-
-eco-plan: $(LAYOUT_DIR)/start.odb $(call stamps,$(ECO_FLOW))
-	: > $(REPORT_DIR)/passed_over.txt
-	for trial in $$(seq $(ECO_TRIALS)); do \
-	  $(LAYOUT_ENV) ECO_MODE=trial PASSED_OVER=$(REPORT_DIR)/passed_over.txt TRIAL_OUT=$(REPORT_DIR)/trial_$$trial.txt \
-	    PLAN_OUT=$(REPORT_DIR)/plan.tsv $(PNR) flow/metal_eco.tcl > $(LAYOUT_DIR)/eco_trial_$$trial.log 2>&1 \
-	    || { tail -n 40 $(LAYOUT_DIR)/eco_trial_$$trial.log; exit 1; }; \
-	  grep '^eco: \(the trial\|plan\)' $(LAYOUT_DIR)/eco_trial_$$trial.log; \
-	  test -s $(REPORT_DIR)/trial_$$trial.txt || break; \
-	  test $$trial -lt $(ECO_TRIALS) || { echo "every trial left violations"; exit 1; }; \
-	  cat $(REPORT_DIR)/trial_$$trial.txt >> $(REPORT_DIR)/passed_over.txt; \
-	done
-	diff $(REPORT_DIR)/plan.tsv $(ECO_PLAN) && echo "the plan equals $(ECO_PLAN)"
-
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/start.odb $(call stamps,$(ECO_FLOW) $(ECO_PLAN))
-	$(LAYOUT_ENV) ECO_MODE=apply ECO_PLAN=$(ECO_PLAN) $(PNR) flow/metal_eco.tcl > $(LAYOUT_DIR)/metal_eco.log 2>&1 \
-	  || { tail -n 40 $(LAYOUT_DIR)/metal_eco.log; exit 1; }
-	grep '^eco:' $(LAYOUT_DIR)/metal_eco.log
-	cat $(REPORT_DIR)/eco1_before_timing.rpt $(REPORT_DIR)/eco1_timing.rpt $(REPORT_DIR)/eco1_electrical.rpt
-
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
-
-# The ECO's own checks take the layout as they find it, so within one make run they wait for it.
-check-spares-eco check-spares-eco-fails eco-bench-netlist eco-bench-old-on-eco: $(LAYOUT_DIR)/final.odb
-base-layers base-layers-fails: $(LAYOUT_DIR)/final.gds $(ECO_START_DIR)/final.odb
-equiv-released-fails: equiv-released
-eco-legs: $(LAYOUT_DIR)/final.odb
-
-# Slack of the tag legs, the flag legs, the ID path and the release's worst path at the slow
-# corner, on sign-off's parasitics of the released layout and of the ECO's.
-ECO_BEFORE_SPEF_DIR ?= $(BUILD)/signoff/$(ECO_BASE)/parasitics
-ECO_AFTER_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
-eco_legs = SDC=$(FUNC_SDC) DEF=$(1) SPEF=$(firstword $(wildcard $(2)/slow_*.spef)) LAYOUT_DIR=$(LAYOUT_DIR) PLAN=$(ECO_PLAN) \
-  OUT=$(CHECK_DIR)/legs_$(3).tsv $(4) $(CHECK_PIN) $(OPENROAD) scripts/eco_legs.tcl > $(CHECK_DIR)/legs_$(3).log 2>&1 \
-  || { grep -v '^\[' $(CHECK_DIR)/legs_$(3).log | tail -n 5; exit 2; }
-
-eco-legs:
-	$(call require,$(ECO_START_DIR)/final.def $(CHECK_DEF) $(wildcard $(ECO_BEFORE_SPEF_DIR)/slow_*.spef) \
-	  $(wildcard $(ECO_AFTER_SPEF_DIR)/slow_*.spef))
-	test -n "$(wildcard $(ECO_BEFORE_SPEF_DIR)/slow_*.spef)" -a -n "$(wildcard $(ECO_AFTER_SPEF_DIR)/slow_*.spef)" \
-	  || { echo "FAIL: sign-off's slow parasitics are missing in $(ECO_BEFORE_SPEF_DIR) or $(ECO_AFTER_SPEF_DIR)"; exit 2; }
-	mkdir -p $(CHECK_DIR)
-	$(call eco_legs,$(ECO_START_DIR)/final.def,$(ECO_BEFORE_SPEF_DIR),before,)
-	$(call eco_legs,$(CHECK_DEF),$(ECO_AFTER_SPEF_DIR),after,WORST=$$(awk -F'\t' '$$1 == "worst" { print $$3 "," $$4 }' $(CHECK_DIR)/legs_before.tsv))
-	python3 -B scripts/eco_legs_table.py $(CHECK_DIR)/legs_before.tsv $(CHECK_DIR)/legs_after.tsv --out $(CHECK_DIR)/legs.rst
-endif
 
 # The README's picture of the final layout, committed: doc/images/final.png for sbr and
 # doc/images/sbr3/final.png for the derivative.
@@ -197,8 +96,7 @@ PICTURE_DIR = doc/images$(if $(filter sbr,$(DESIGN)),,/$(DESIGN))
 
 picture: $(LAYOUT_DIR)/final.odb
 	mkdir -p $(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=640 $(LAYOUT_ENV) REPORT_DIR=$(PICTURE_DIR) \
-	  $(if $(ECO_BASE),SPARE_PLAN=$(ECO_PLAN)) $(VIEWER) flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=640 $(LAYOUT_ENV) REPORT_DIR=$(PICTURE_DIR) $(VIEWER) flow/picture.tcl \
 	  > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # The GDS merge reads its file list from final_stream.txt, which the final stage writes.
@@ -250,10 +148,8 @@ endif
 
 # SPARE CELLS
 # The groups of the final layout: mix, fixed, tied, outputs open, and their reach.
-# An ECO's spares are checked against its plan: those that it lists connected as planned, every
-# other spare as before.
 check-spares: $(LAYOUT_DIR)/final.odb
-	DEF=$(LAYOUT_DIR)/final.def $(if $(ECO_BASE),SPARE_PLAN=$(ECO_PLAN)) $(LAYOUT_ENV) $(OPENROAD) scripts/check_spares.tcl
+	DEF=$(LAYOUT_DIR)/final.def $(LAYOUT_ENV) $(OPENROAD) scripts/check_spares.tcl
 
 # SIGN-OFF
 early: $(LAYOUT_DIR)/placed.odb
@@ -285,38 +181,25 @@ route-timing: $(LAYOUT_DIR)/final.odb
 	$(call signoff_only,sdc$(comma)constrained$(comma)exceptions$(comma)macros$(comma)grid$(comma)slack,route-timing)
 
 # Every check of the sign-off command and the project's own, from a clean build, for every design
-# by default. The flows of sbr and sbr3 run side by side on CPUs of their own, and the ECO's starts
-# once sbr3's has ended, because it builds on sbr3's final database. Their whole sign-off runs one
-# at a time. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_DESIGNS ?= sbr sbr3 sbr3-eco1
-SIGNOFF_ECOS = sbr3-eco1
+# by default. The flows of sbr and sbr3 run side by side on CPUs of their own, and their whole
+# sign-off runs one at a time. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_DESIGNS ?= sbr sbr3
 SIGNOFF_FLAGS ?=
-CI_CPUS_sbr3-eco1 = $(CI_CPUS_sbr3)
 
 signoff:
 	mkdir -p $(BUILD)
 	rm -f $(BUILD)/build-*.pid
-	$(foreach design,$(filter-out $(SIGNOFF_ECOS),$(SIGNOFF_DESIGNS)),$(MAKE) --no-print-directory DESIGN=$(design) \
+	$(foreach design,$(SIGNOFF_DESIGNS),$(MAKE) --no-print-directory DESIGN=$(design) \
 	  TOOL_CPUS=$(CI_CPUS_$(design)) VIEW_CPUS=$(CI_CPUS_$(design)) gds views > $(BUILD)/build-$(design).log 2>&1 & \
 	  echo $$! > $(BUILD)/build-$(design).pid;) \
 	status=0; for design in $(SIGNOFF_DESIGNS); do \
-	  if [ -f $(BUILD)/build-$$design.pid ]; then \
-	    wait $$(cat $(BUILD)/build-$$design.pid) || { status=1; tail -n 20 $(BUILD)/build-$$design.log; continue; }; \
-	  else \
-	    $(MAKE) --no-print-directory DESIGN=$$design TOOL_CPUS=$(CI_CPUS_sbr3) VIEW_CPUS=$(CI_CPUS_sbr3) gds views \
-	      > $(BUILD)/build-$$design.log 2>&1 || { status=1; tail -n 20 $(BUILD)/build-$$design.log; continue; }; \
-	  fi; \
+	  wait $$(cat $(BUILD)/build-$$design.pid) || { status=1; tail -n 20 $(BUILD)/build-$$design.log; continue; }; \
 	  $(MAKE) --no-print-directory DESIGN=$$design design-signoff || status=1; \
 	done; exit $$status
 
-# An ECO adds its own checks: the spare check's damaged copy, the base layers against its base's
-# GDS, the bench runs on the netlists, the proof against the released RTL and the legs' slack.
-ECO_CHECKS = check-spares-eco-fails base-layers base-layers-fails eco-bench-netlist eco-bench-old-on-eco \
-  eco-bench-new-on-old equiv-released equiv-released-fails eco-legs
-
-design-signoff: sources synth gds views
+design-signoff: gds views
 	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k checks check-model $(if $(ECO_BASE),$(ECO_CHECKS)) || status=1; exit $$status
+	  $(MAKE) -k checks check-model || status=1; exit $$status
 
 # CI
 # Both designs run side by side. The flow of each and its wiring check, whose tiles run one after
@@ -329,7 +212,7 @@ CI_ALL_CPUS = 0-14
 CI_DESIGNS = sbr sbr3
 CI_JOBS = 10
 CI_BACKGROUND_TARGETS = bench early check-floorplan check-floorplan-fails route-timing check-spares gating gating-fails \
-  equiv-final gate-clones-fails eco-bench eco-route check-spares-eco-fails
+  equiv-final gate-clones-fails
 
 test:
 	mkdir -p $(BUILD)
@@ -362,36 +245,16 @@ gating-fails: $(LAYOUT_DIR)/final.v
 endif
 
 design-test: bench place early check-floorplan check-floorplan-fails route-checks check-spares gating gating-fails equiv-final \
-  $(if $(filter sbr3,$(DESIGN)),gate-clones-fails eco-test)
-
-# ECO
-# The ECO runs on the final database that sbr3's flow has just built: the patched bench, the ECO
-# stage, which stops unless the router leaves no violation, the frozen layers and slack, the spare
-# check with its damaged copy, and the proof of the ECO's netlist against the patched RTL.
-eco-test: $(LAYOUT_DIR)/final.odb
-	+$(MAKE) --no-print-directory DESIGN=sbr3-eco1 eco-design-test
-
-eco-design-test: eco-bench eco-route check-spares check-spares-eco-fails equiv-final
-
-eco-bench: sources $(SYNTH_NETLIST)
-	mkdir -p $(BUILD)/signoff
-	$(call signoff_only,lock$(comma)design$(comma)bench,bench)
-
-eco-route: $(LAYOUT_DIR)/final.odb $(SYNTH_NETLIST)
-	mkdir -p $(BUILD)/signoff
-	$(call signoff_only,frozen$(comma)slack,route)
+  $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
 
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: sources eco-plan eco-legs synth floorplan scan pdn spares place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails check-spares early bench route-checks route-wiring route-timing signoff design-signoff test design-test eco-test eco-design-test eco-bench eco-route clean
+.PHONY: synth floorplan scan pdn spares place scan-stitch cts route eco final picture gds check-floorplan check-floorplan-fails check-spares early bench route-checks route-wiring route-timing signoff design-signoff test design-test clean
 
 # PROJECT CHECKS
 include scripts/checks.mk
-
-# METAL-ONLY ECO CHECKS
-include scripts/eco_checks.mk
+include tools/bench_runs.mk
 
 # HAND-OFF VIEWS
 include scripts/views.mk
-include tools/eco_bench.mk

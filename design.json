@@ -59,18 +59,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=redundancy",
-      "+test=repetition",
-      "+test=unpunctured",
-      "+test=lengths",
-      "+test=backpressure +seed=2",
-      "+test=ahb_traffic",
-      "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=mixed +seed=3",
-      "+test=mixed +seed=4",
-      "+test=mixed +seed=5"
+      "+test=workload +id_revision=2",
+      "+test=redundancy +id_revision=2",
+      "+test=repetition +id_revision=2",
+      "+test=unpunctured +id_revision=2",
+      "+test=lengths +id_revision=2",
+      "+test=backpressure +seed=2 +id_revision=2",
+      "+test=ahb_traffic +id_revision=2",
+      "+test=core_reset +id_revision=2",
+      "+test=ahb_reset +id_revision=2",
+      "+test=mixed +seed=3 +id_revision=2",
+      "+test=mixed +seed=4 +id_revision=2",
+      "+test=flag_sequence +id_revision=2"
     ]
   },
   "spec": "doc/plan.rst",

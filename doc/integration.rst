@@ -328,23 +328,26 @@ The run record ``runs/eco1.rst`` lists every spare, pin and net of the change.
 How a fix is made
 -----------------
 
-A fix takes these steps, which ECO 1 followed:
+ECO 1 took the steps below. Its patches, plan, stage, sign-off configuration
+and checks are kept in release 1.2 (tag ``v1.2``). The RTL now holds
+revision 2, so a later metal-only fix of the 1.x silicon starts from that
+release.
 
-* The changed RTL, model and bench are patches under ``eco/NAME/``, applied by
-  make to copies, so that the released RTL and scripts stay as they are and
-  ``make DESIGN=sbr3`` still rebuilds the 1.1 database, which is the start.
-* A script makes the plan by query on that database: the nets to tap, the
-  spares of the nearest groups and every pin to move. The plan is routed as a
-  trial with every other net held, and spares that the router cannot reach
-  cleanly are passed over. The plan is committed before the ECO runs, and the
-  ECO stage derives it again and stops if it differs.
-* The ECO stage moves the pins, routes only the plan's nets and writes the
+* The changed RTL, model and bench were patches, applied by make to copies,
+  so that the released RTL and scripts stayed as they were and ``make
+  DESIGN=sbr3`` still rebuilt the 1.1 database, which was the start.
+* A script made the plan by query on that database: the nets to tap, the
+  spares of the nearest groups and every pin to move. The plan was routed as
+  a trial with every other net held, and spares that the router could not
+  reach cleanly were passed over. The plan was committed before the ECO ran,
+  and the ECO stage derived it again and would stop if it differed.
+* The ECO stage moved the pins, routed only the plan's nets and wrote the
   database, DEF, netlist and GDS. The router moves other nets' wires to make
-  way unless they are held, so every other net is held as a special net while
-  the plan's nets are routed.
-* The fix has its own sign-off configuration (``signoff/sbr3-eco1.toml`` for
-  ECO 1) with the release's limits, the patched RTL's netlist as
-  ``files.synth``, and a ``[frozen]`` table against the release's DEF:
+  way unless they are held, so every other net was held as a special net
+  while the plan's nets were routed.
+* The fix had its own sign-off configuration with the release's limits, the
+  patched RTL's netlist as ``files.synth``, and a ``[frozen]`` table against
+  the release's DEF:
 
 ::
 
@@ -360,8 +363,8 @@ Goals on the figures ``cells_added``, ``cells_removed``, ``cells_resized``
 and ``cells_moved`` (0 each) and ``nets_rerouted`` (the plan's count) bound the
 change. A spare tie-high cell whose output was open counts as an added cell
 once it drives a net, so ECO 1 takes its constant from logic instead. The
-project's own mask-layer XOR (``make DESIGN=sbr3-eco1 base-layers``) shows
-the GDS equal to the release's on every base layer.
+project's own mask-layer XOR showed the GDS equal to the release's on every
+base layer.
 
 Timing model
 ============

@@ -1550,21 +1550,22 @@ else its clock is tied and no clock reaches it. Either needs checks and
 figures of its own, which this release does not take on. A fix that needs a
 new register therefore changes base layers.
 
-ECO 1
------
+Revision 2
+----------
 
-Release 1.1 of ``sbr3`` is taped out. ECO 1 changes it in the metal and via
-layers alone, as revision 1 of the block. ``sbr`` 1.0 and ``sbr3`` 1.1 as built
-are revision 0.
+Release 1.1 of ``sbr3`` is taped out, and ECO 1 changed it in the metal and
+via layers alone, as revision 1 of the block (release 1.2). Revision 2 holds
+the same change in the RTL, so both designs built from it carry it. ``sbr``
+1.0 and ``sbr3`` 1.1 as built are revision 0.
 
-========================  =========================  =====================
-item                      revision 0                 revision 1
-========================  =========================  =====================
-builds                    ``sbr`` 1.0, ``sbr3`` 1.1  ``sbr3`` after ECO 1
-``can_tag``, flagged TTI  context's ``out_tag``      0
-``can_tag``, other TTIs   context's ``out_tag``      context's ``out_tag``
-ID                        0x5342_5202, 0x5342_5203   0x5342_5213
-========================  =========================  =====================
+========================  =========================  =====================  ========================
+item                      revision 0                 revision 1             revision 2
+========================  =========================  =====================  ========================
+builds                    ``sbr`` 1.0, ``sbr3`` 1.1  ``sbr3`` after ECO 1   ``sbr``, ``sbr3``
+``can_tag``, flagged TTI  context's ``out_tag``      0                      0
+``can_tag``, other TTIs   context's ``out_tag``      context's ``out_tag``  context's ``out_tag``
+ID                        0x5342_5202, 0x5342_5203   0x5342_5213            0x5342_5222, 0x5342_5223
+========================  =========================  =====================  ========================
 
 The canceller keeps tag 0 for nothing to subtract, so a flagged TTI, whose
 chips are zero, no longer carries the tag of a good context. The eight
@@ -1574,59 +1575,40 @@ register loads that bit, with their names, reset and clock unchanged. ID[7:4]
 becomes the revision and ID[3:0] keeps ``NUM_PIPES``. No port or register is
 added.
 
-The released RTL, model and bench stay frozen. The changes are patches under
-``eco/sbr3-eco1/``, which ``make DESIGN=sbr3-eco1 sources`` applies to copies
-under ``build/sbr3-eco1/src``, and ``designs/sbr3-eco1.json`` names the copies.
-Synthesis of the patched RTL (``make DESIGN=sbr3-eco1 synth``) is the reference
-of the ECO's equivalence check: 128,238 cells (``release-1.2-eco``) with the same 23,184 registers as
-release 1.1.
-
-The patched model gives tag 0 for a flagged TTI. The patched bench reads the
-revision that it expects in ID from ``+id_revision=N`` (1 unless given) and
-adds ``+test=flag_sequence``: a good, a flagged and a good TTI back to back on
+The model gives tag 0 for a flagged TTI. The bench reads the revision that it
+expects in ID from ``+id_revision=N`` (1 unless given) and has
+``+test=flag_sequence``: a good, a flagged and a good TTI back to back on
 every pipeline with tags 0x21, 0x35 and 0x47, the flagged one long on pipeline
 0, short on 1 and with a bad context on 2, and good TTIs of S = 320 on 1xSF4,
 the shortest. A wrong ``can_tag`` is reported with its pipeline, TTI and beat,
-and the first one of each pipeline is shown even past the message limit. Four
-runs in the four-state simulator check the ECO, the netlists with the kit's
-cell models and no timing:
+and the first one of each pipeline is shown even past the message limit.
+
+Sign-off takes at most twelve bench runs. Each of them expects revision 2, and
+the flag test is the twelfth, in place of ``+test=mixed +seed=5``. Two runs of
+our own take up that seed and the ID check, on the RTL in the four-state
+simulator with the kit's SRAM models. They are project checks, so the
+sign-off of each design runs them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 25 40 35
 
-   * - Target (``DESIGN=sbr3-eco1``)
-     - Bench on
+   * - Target
+     - Plusargs
      - Outcome
-   * - ``eco-bench-rtl``
-     - patched bench, patched RTL
+   * - ``bench-mixed-5``
+     - ``+test=mixed +seed=5 +id_revision=2``
      - pass
-   * - ``eco-bench-netlist``
-     - patched bench, ECO netlist
-     - pass
-   * - ``eco-bench-old-on-eco``
-     - 1.1 bench, ECO netlist
-     - fail at ID
-   * - ``eco-bench-new-on-old``
-     - patched bench expecting revision 0, 1.1 netlist
-     - fail at the first beat of the flagged TTI of each pipeline, only there
+   * - ``bench-revision-1``
+     - ``+test=lengths +id_revision=1``
+     - fail at the reads of ID and nowhere else
 
-A target that expects a failure passes only on a failed bench with the
-expected lines in its log. Their runs are recorded in ``runs/eco1.rst``.
-Sign-off takes at most twelve bench runs, so the ECO's design file runs 1.1's
-runs without the third seed of ``+test=mixed``, and the flag test.
+A target that expects a failure passes only on a failed bench with the ID
+line in its log, never on a time-out or a crash.
 
-In the layout, each ``can_tag`` register gets a spare MUX2 in front of its D
-pin, with S on the net at the ``squash`` register's D pin (never its output,
-which holds the previous TTI's flag and has no reset), A0 on the old D net and
-A1 on its tie-low. One spare ``buf_4`` a pipeline carries the flag to its
-eight selects, so no net gets more than eight loads, and no path more than
-two added cells. ID bit 4 becomes its old D or the active-low ID read term of
-bit 9, through a spare ``inv_2`` and ``a21oi_1``. The spares come from the
-groups by their coordinates, and only the changed nets are routed, in Metal1
-to Metal5. ``flow/metal_eco.tcl`` is the stage, on ``sbr3``'s final database
-as make rebuilds it from the frozen RTL and scripts, and ``runs/eco1.rst``
-holds its plan.
+The layout of ECO 1, with a spare MUX2 in front of each ``can_tag`` register
+and ID bit 4 taken through two spares, is kept in release 1.2 (tag ``v1.2``)
+with its plan and flow.
 
 
 Risks

@@ -12,27 +12,6 @@ if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] s
   select -type Inst -name spare_* -highlight 2
 }
 
-# An ECO's picture marks the spares that it uses and the nets that it adds, over the cells alone.
-set wiring {}
-if {[info exists ::env(SPARE_PLAN)]} {
-  set wiring {-display_option {Nets/Signal false} -display_option {Nets/Clock false}}
-  set channel [open $::env(SPARE_PLAN)]
-  foreach line [split [read $channel] \n] {
-    set fields [split $line \t]
-    switch -- [lindex $fields 0] {
-      spare {
-        select -type Inst -name [string map {\\ {}} [lindex $fields 1]] -highlight 0
-      }
-      route {
-        if {[string match eco1_* [lindex $fields 1]]} {
-          select -type Net -name [lindex $fields 1] -highlight 0
-        }
-      }
-    }
-  }
-  close $channel
-}
-
 # The supply straps would hide the cells, so they are left out of the picture.
 set die [$block getDieArea]
 set margin [expr {0.02 * [ord::dbu_to_microns [$die dx]]}]
@@ -40,5 +19,5 @@ set area [list [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord:
   [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1800}]
 save_image -area $area -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  {*}$wiring $::env(REPORT_DIR)/$::env(STAGE).png
+  $::env(REPORT_DIR)/$::env(STAGE).png
 exit

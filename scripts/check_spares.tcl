@@ -60,231 +60,6 @@ if {[info procs fail] eq ""} {
   set standalone 0
 }
 
-# SPARE PLAN
-# Run alone with SPARE_PLAN set, the check reads the plan of a metal-only ECO, a tab-separated
-# file with '#' comment lines and three kinds of row:
-#   spare INSTANCE MASTER GROUP X_UM Y_UM   a spare that the ECO uses, centred at X_UM Y_UM
-#   pin INSTANCE PIN OLD_NET NEW_NET        a pin that leaves OLD_NET and joins NEW_NET ("-": open)
-#   route NET                               a net that the ECO reroutes
-# Each moved pin must be on its new net, every net that gains or loses a pin rerouted, and a
-# listed spare drive what the plan connects. Spares the plan leaves out stay as built.
-set plan_spares [dict create]
-set plan_pins [dict create]
-set plan_routes [dict create]
-set plan_driven_before [dict create]
-set plan_path ""
-if {$standalone && [info exists ::env(SPARE_PLAN)]} {
-  set plan_path $::env(SPARE_PLAN)
-  if {$plan_path eq ""} {
-    stop "SPARE_PLAN is set and empty"
-  }
-}
-
-proc plan_error {line message} {
-  global plan_path
-  fail "$plan_path line $line: $message"
-}
-
-proc read_spare_plan {path} {
-  global block plan_spares plan_pins plan_routes plan_driven_before
-  if {[catch {
-    set channel [open $path r]
-    set text [read $channel]
-    close $channel
-  } message]} {
-    stop "spare plan $path cannot be read: $message"
-  }
-  set columns [dict create spare 6 pin 5 route 2]
-  set line 0
-  set rows 0
-  foreach row [split $text \n] {
-    incr line
-    if {[string index $row 0] eq "#" || [string trim $row] eq ""} {
-      continue
-    }
-    incr rows
-    set fields [split $row \t]
-    set kind [lindex $fields 0]
-    if {![dict exists $columns $kind]} {
-      plan_error $line "unknown row kind '$kind'"
-      continue
-    }
-    if {[llength $fields] != [dict get $columns $kind]} {
-      plan_error $line "a $kind row of [llength $fields] columns, not [dict get $columns $kind]"
-      continue
-    }
-    switch -- $kind {
-      spare {
-        lassign $fields kind name master group x y
-        if {[dict exists $plan_spares $name]} {
-          plan_error $line "spare $name is listed twice"
-          continue
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-          plan_error $line "instance $name is not in the layout"
-          continue
-        }
-        if {![regexp {^(spare_x\d+_y\d+)_\d+$} $name -> prefix]} {
-          plan_error $line "$name is no spare cell"
-          continue
-        }
-        if {[[ord::get_db] findMaster $master] eq "NULL"} {
-          plan_error $line "master $master is not in the layout"
-        } elseif {[[$inst getMaster] getName] ne $master} {
-          plan_error $line "spare $name is a [[$inst getMaster] getName], not a $master"
-        }
-        if {$group ne $prefix} {
-          plan_error $line "spare $name belongs to group $prefix, not $group"
-        }
-        lassign [inst_box $inst] bx1 by1 bx2 by2
-        set cx [expr {($bx1 + $bx2) / 2}]
-        set cy [expr {($by1 + $by2) / 2}]
-        if {![string is double -strict $x] || ![string is double -strict $y]} {
-          plan_error $line "centre '$x' '$y' of $name is not two numbers"
-        } elseif {abs($x - $cx) > 0.005 || abs($y - $cy) > 0.005} {
-          plan_error $line [format "spare %s is centred at (%.3f, %.3f), not at (%s, %s)" $name $cx $cy $x $y]
-        }
-        dict set plan_spares $name $line
-      }
-      pin {
-        lassign $fields kind name pin old new
-        set key [list $name $pin]
-        if {[dict exists $plan_pins $key]} {
-          plan_error $line "pin $name/$pin is listed twice"
-          continue
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-          plan_error $line "instance $name is not in the layout"
-          continue
-        }
-        set mterm [[$inst getMaster] findMTerm $pin]
-        if {$mterm eq "NULL"} {
-          plan_error $line "pin $name/$pin is not in the layout"
-          continue
-        }
-        if {[$mterm getSigType] ne "SIGNAL"} {
-          plan_error $line "pin $name/$pin is a [$mterm getSigType] pin"
-          continue
-        }
-        if {$old eq $new} {
-          plan_error $line "pin $name/$pin stays on $old"
-        }
-        if {$new eq "-" && [$mterm getIoType] eq "INPUT"} {
-          plan_error $line "input $name/$pin is left open"
-        }
-        # net keeps its old loads
-        if {$old ne "-" && [$mterm getIoType] in {OUTPUT INOUT}} {
-          dict set plan_driven_before $old 1
-        }
-        dict set plan_pins $key [list $line $old $new]
-      }
-      route {
-        set net [lindex $fields 1]
-        if {[dict exists $plan_routes $net]} {
-          plan_error $line "net $net is listed twice"
-          continue
-        }
-        if {[$block findNet $net] eq "NULL"} {
-          plan_error $line "net $net is not in the layout"
-        }
-        dict set plan_routes $net $line
-      }
-    }
-  }
-  if {$rows == 0} {
-    stop "spare plan $path holds no rows"
-  }
-  dict for {key row} $plan_pins {
-    set name [lindex $key 0]
-    if {[regexp {^spare_x\d+_y\d+_\d+$} $name] && ![dict exists $plan_spares $name]} {
-      plan_error [lindex $row 0] "pin [join $key /] moves, and no spare row lists $name"
-    }
-  }
-
-  # REROUTES
-  # Nets gaining or losing pins
-  set unrouted [dict create]
-  dict for {key row} $plan_pins {
-    lassign $row line old new
-    foreach net [list $new $old] change {gains loses} {
-      if {$net eq "-" || [dict exists $plan_routes $net] || [dict exists $unrouted $net]} {
-        continue
-      }
-      if {$change eq "loses" && [$block findNet $net] eq "NULL"} {
-        continue
-      }
-      dict set unrouted $net 1
-      plan_error $line "net $net $change pin [join $key /] and has no route row"
-    }
-  }
-
-  # MOVED PINS
-  dict for {key row} $plan_pins {
-    lassign $row line old new
-    lassign $key name pin
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    set now [expr {$net eq "NULL" ? "-" : [$net getName]}]
-    if {$now ne $new} {
-      fail "planned pin $name/$pin is on $now, not on its planned net $new"
-    }
-  }
-}
-
-# Planned net of a pin, or "".
-proc planned_net {iterm} {
-  global plan_pins
-  set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-  if {![dict exists $plan_pins $key]} {
-    return ""
-  }
-  return [lindex [dict get $plan_pins $key] 2]
-}
-
-# Loads of a listed spare's output: planned pins, a tie cell's spare inputs, and the old loads of
-# a net whose driver the plan removes. Returns the count less spare inputs.
-proc check_planned_output {iterm} {
-  global tie_ports plan_driven_before
-  set inst [$iterm getInst]
-  set mterm [$iterm getMTerm]
-  set name "[$inst getName]/[$mterm getName]"
-  set is_tie [expr {[lsearch -exact $tie_ports "[[$inst getMaster] getName]/[$mterm getName]"] >= 0}]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set net_name [$net getName]
-  set kept [dict exists $plan_driven_before $net_name]
-  set loads 0
-  foreach other [$net getITerms] {
-    if {$other eq $iterm} {
-      continue
-    }
-    set other_name "[[$other getInst] getName]/[[$other getMTerm] getName]"
-    if {[[$other getMTerm] getIoType] in {OUTPUT INOUT}} {
-      fail "spare output $name shares net $net_name with the driver $other_name"
-    } elseif {[planned_net $other] eq $net_name || $kept} {
-      incr loads
-    } elseif {!$is_tie || ![string match spare_* [[$other getInst] getName]]} {
-      fail "spare output $name drives $other_name, which the plan does not put on $net_name"
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {$kept && [$bterm getIoType] eq "OUTPUT"} {
-      incr loads
-    } else {
-      fail "spare output $name drives the port [$bterm getName], which the plan does not put on $net_name"
-    }
-  }
-  return $loads
-}
-
 # A design without spare cells (spare_cells 0) must hold no spare_* instance. One with them must
 # hold whole groups of the settings' mix, each cell fixed with every input tied by a tie cell of
 # the spares and its output open, and every logic placement site near a group: the rows are
@@ -297,9 +72,6 @@ foreach inst [$block getInsts] {
   }
 }
 if {!$spare_cells} {
-  if {$plan_path ne ""} {
-    fail "spare plan $plan_path for a design without spare cells"
-  }
   if {[llength $spare_insts]} {
     fail "[llength $spare_insts] spare_* instances in a design without spare cells, such as [[lindex $spare_insts 0] getName]"
   } else {
@@ -322,9 +94,6 @@ if {!$spare_cells} {
   }
   if {[dict size $group_cells] == 0} {
     fail "the design's settings ask for spare cells, and the layout holds no spare group"
-  }
-  if {$plan_path ne ""} {
-    read_spare_plan $plan_path
   }
   set mix_faults 0
   set untied 0
@@ -352,21 +121,13 @@ if {!$spare_cells} {
       set y1 [expr {min($y1, $by1)}]
       set x2 [expr {max($x2, $bx2)}]
       set y2 [expr {max($y2, $by2)}]
-      set listed [dict exists $plan_spares [$inst getName]]
-      set pins {}
-      set loads 0
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ne "SIGNAL"} {
           continue
         }
         set net [$iterm getNet]
-        lappend pins "[$mterm getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
-        if {$listed && [$mterm getIoType] eq "OUTPUT"} {
-          set loads [check_planned_output $iterm]
-        } elseif {$listed && [planned_net $iterm] ne ""} {
-          # held by its pin row
-        } elseif {[$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getIoType] eq "INPUT"} {
           set tied 0
           if {$net ne "NULL"} {
             foreach other [$net getITerms] {
@@ -399,13 +160,6 @@ if {!$spare_cells} {
           }
         }
       }
-      if {$listed} {
-        puts [format "spare used: %s %s at (%.2f, %.2f), %s, %d planned loads" [$inst getName] [$master getName] \
-          [expr {($bx1 + $bx2) / 2}] [expr {($by1 + $by2) / 2}] [join $pins " "] $loads]
-        if {$loads == 0} {
-          plan_error [dict get $plan_spares [$inst getName]] "spare [$inst getName] is listed, and its output drives no load that the plan connects"
-        }
-      }
     }
     if {[lsort -stride 2 $counts] ne [lsort -stride 2 $expected]} {
       if {[incr mix_faults] <= 5} {
@@ -413,27 +167,6 @@ if {!$spare_cells} {
       }
     }
     lappend centres [list $prefix [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
-  }
-  if {$plan_path ne ""} {
-    set used [dict create]
-    set left [dict create]
-    foreach inst $spare_insts {
-      set cell [[$inst getMaster] getName]
-      dict incr used $cell 0
-      dict incr left $cell 0
-      dict incr [expr {[dict exists $plan_spares [$inst getName]] ? "used" : "left"}] $cell
-    }
-    set used_list {}
-    set left_list {}
-    foreach cell [lsort [dict keys $left]] {
-      if {[dict get $used $cell]} {
-        lappend used_list "$cell [dict get $used $cell]"
-      }
-      lappend left_list "$cell [dict get $left $cell]"
-    }
-    puts [format "spare plan %s: %d spares used (%s), %d pins moved, %d nets rerouted" $plan_path \
-      [dict size $plan_spares] [join $used_list ", "] [dict size $plan_pins] [dict size $plan_routes]]
-    puts "spares left: [join $left_list {, }]"
   }
   foreach {count what} [list $mix_faults "groups differ from the mix" $unfixed "spares are not fixed" \
       $untied "spare inputs are untied" $driving "spare outputs drive logic"] {

@@ -219,6 +219,7 @@ gate-clones-fails: $(LAYOUT_DIR)/final.v
 	grep -m 1 '^FAIL: .*_clone[0-9]*: GATE comes from' $(DAMAGED_CHECK_DIR)/moved_gate.log
 
 checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable check-spares
+checks: bench-mixed-5 bench-revision-1
 checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails \
   $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
 
