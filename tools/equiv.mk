@@ -23,10 +23,10 @@ $(FINAL_EQUIV_DIR)/final.v: $(FINAL_NETLIST)
 	  $< > $@.partial
 	mv $@.partial $@
 
-# Bank gate clones of the tree stage (sbr3) are merged back into their gates, once each clone is
+# Bank gate clones of the tree stage are merged back into their gates, once each clone is
 # shown to be its gate's cell with inputs from the same nets through buffers. Left in, they have no
 # partner in the reference, and the search ended without an answer after 1,553 s on the first
-# sbr3 layout. The merged copy was proved in about a minute. sbr has no clones.
+# sbr3 layout. The merged copy was proved in about a minute.
 $(FINAL_EQUIV_DIR)/merged.v: $(FINAL_EQUIV_DIR)/final.v $(call stamps,scripts/merge_gate_clones.py)
 	python3 -B scripts/merge_gate_clones.py $< --out $@.partial
 	mv $@.partial $@
@@ -78,3 +78,29 @@ equiv-final-fails: $(FINAL_REFERENCE) $(FINAL_EQUIV_DIR)/damaged.v
 	  if [ $$status -ne 1 ]; then echo "damaged netlist: exit $$status, not 1 (not equivalent)"; exit 1; fi
 
 .PHONY: equiv-final equiv-final-fails
+
+# EARLIER RTL
+# A change that must leave every register and port as it was (operand isolation) is proved by
+# synthesizing the RTL of an earlier commit and proving that netlist against the reference of
+# the current RTL, with the same job as the synthesized netlist's.
+RTL_BEFORE ?= c9e2d3b
+BEFORE_DIR = $(EQUIV_DIR)/before
+BEFORE_RTL_FILES = $(addprefix $(BEFORE_DIR)/src/,$(RTL_FILES))
+
+$(BEFORE_DIR)/synth/synth.v: $(call stamps,tools/synth.tcl $(FUNC_SDC))
+	rm -rf $(BEFORE_DIR)
+	mkdir -p $(BEFORE_DIR)/src $(BEFORE_DIR)/synth
+	git archive $(RTL_BEFORE) rtl | tar -x -C $(BEFORE_DIR)/src
+	$(PIN) gatesyn --run-record $(BEFORE_DIR)/synth/run.json tools/synth.tcl \
+	  $(NUM_PIPES) $(BEFORE_DIR)/synth $(FUNC_SDC) $(BEFORE_RTL_FILES) > $(BEFORE_DIR)/synth/synth.log 2>&1 \
+	  || { tail -n 40 $(BEFORE_DIR)/synth/synth.log; exit 1; }
+
+equiv-before: $(EQUIV_JOB) $(BEFORE_DIR)/synth/synth.v
+	sed -e 's|synth/synth.v|before/synth/synth.v|; s|hints: \[synth/stages\]|hints: [before/synth/stages]|' \
+	  -e 's|equiv.json|equiv_before.json|; s|equiv.log|equiv_before.log|' $(EQUIV_JOB) > $(EQUIV_DIR)/equiv_before.yaml
+	grep -q "before/synth/synth.v" $(EQUIV_DIR)/equiv_before.yaml
+	cd $(realpath $(EQUIV_DIR)) && $(PIN) eqcheck --config equiv_before.yaml > equiv_before.out 2>&1; \
+	  status=$$?; grep 'Verdict' equiv_before.log || tail -n 20 equiv_before.out; \
+	  echo "equivalence of the RTL of $(RTL_BEFORE) with the current RTL: exit $$status"; exit $$status
+
+.PHONY: equiv-before
