@@ -245,7 +245,7 @@ gating-fails: $(LAYOUT_DIR)/final.v
 endif
 
 design-test: bench place early check-floorplan check-floorplan-fails route-checks check-spares gating gating-fails equiv-final \
-  $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
+  gate-clones-fails
 
 clean:
 	rm -rf $(BUILD)/*

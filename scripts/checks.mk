@@ -25,6 +25,10 @@ check_spef = $(if $(filter placed stitched cts,$(CHECK_STAGE)),,$(or $(firstword
 
 # TARGETS
 INSERTION_LIMIT_NS = 3.0
+# Each ratio domain's mean register arrival, and that of its port registers, stays within this of
+# release 1.x's, whose figures are committed as the reference.
+MEAN_TOLERANCE_NS = 0.15
+CLOCK_REFERENCE = runs/clock-arrival-1x-$(DESIGN).tsv
 SKEW_LIMIT_NS = 0.6
 UTILIZATION = 0.63
 ASPECT = 1.5
@@ -74,17 +78,75 @@ clock-arrival:
 	$(call timing_run,clock_arrival,slow,propagated,$(CHECK_SDC),$(CHECK_DIR)/clock_arrival_slow.tsv)
 	$(call timing_run,clock_arrival,fast,propagated,$(CHECK_SDC),$(CHECK_DIR)/clock_arrival_fast.tsv)
 	$(CHECK_PYTHON) scripts/clock_arrival.py --insertion-limit $(INSERTION_LIMIT_NS) --skew-limit $(SKEW_LIMIT_NS) \
+	  --reference $(CLOCK_REFERENCE) --mean-tolerance $(MEAN_TOLERANCE_NS) \
 	  --pending $(PENDING) --pending-prefix '$(PENDING_PREFIX)' --out $(CHECK_DIR)/clock_arrival.rst --figures $(CHECK_DIR)/clock_figures.tsv \
 	  $(CHECK_DIR)/clock_arrival_slow.tsv $(CHECK_DIR)/clock_arrival_fast.tsv
 
-# The copy of the SDC lacks the clk_quarter definition that the rest of it uses.
+# The copy of the SDC lacks the clk_quarter definition that the rest of it uses, and the copy of
+# the reference puts the clk_quarter register mean 0.2 ns later than the layout's.
 clock-arrival-fails:
-	$(call require,$(CHECK_DEF))
+	$(call require,$(CHECK_DEF) $(CHECK_DIR)/clock_arrival_slow.tsv $(CHECK_DIR)/clock_arrival_fast.tsv $(CHECK_DIR)/clock_figures.tsv)
 	mkdir -p $(DAMAGED_CHECK_DIR)
 	sed '/create_generated_clock -name clk_quarter/,+1d' $(CHECK_SDC) > $(DAMAGED_CHECK_DIR)/no_quarter.sdc
 	if $(call timing_session,clock_arrival,slow,propagated,$(DAMAGED_CHECK_DIR)/no_quarter.sdc,$(DAMAGED_CHECK_DIR)/clock_arrival_slow.tsv); then \
 	  echo "clock arrival report ran without the clk_quarter definition"; exit 1; fi
 	grep 'clock arrival report: could not run' $(DAMAGED_CHECK_DIR)/clock_arrival_slow.log
+	awk -F'\t' -v OFS='\t' '$$1 == "mean_register_clk_quarter_ns" { $$2 += 0.2 } { print }' $(CHECK_DIR)/clock_figures.tsv \
+	  > $(DAMAGED_CHECK_DIR)/late_reference.tsv
+	if $(CHECK_PYTHON) scripts/clock_arrival.py --insertion-limit $(INSERTION_LIMIT_NS) --skew-limit $(SKEW_LIMIT_NS) \
+	  --reference $(DAMAGED_CHECK_DIR)/late_reference.tsv --mean-tolerance $(MEAN_TOLERANCE_NS) --out $(DAMAGED_CHECK_DIR)/clock_arrival.rst \
+	  $(CHECK_DIR)/clock_arrival_slow.tsv $(CHECK_DIR)/clock_arrival_fast.tsv > $(DAMAGED_CHECK_DIR)/clock_arrival_mean.log; then \
+	  echo "clock arrival report passed a reference 0.2 ns later on clk_quarter"; exit 1; fi
+	grep 'FAIL: clock_arrival/mean/clk_quarter/registers ' $(DAMAGED_CHECK_DIR)/clock_arrival_mean.log
+
+# POWER
+# Sign-off's power on its window, split by group, clock stage, unit and pipeline from the
+# per-instance table of a sign-off run (by default the design's last whole run).
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+POWER_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+power_breakdown = $(CHECK_PYTHON) scripts/power_breakdown.py --netlist $(LAYOUT_DIR)/final.v --liberty $(POWER_LIBS) \
+  --instances $(POWER_RUN)/power/instances.tsv --title "$(DESIGN), power on the window"
+
+power-breakdown:
+	$(call require,$(LAYOUT_DIR)/final.v $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json)
+	mkdir -p $(CHECK_DIR)
+	$(power_breakdown) --report $(POWER_RUN)/report.json --out $(CHECK_DIR)/power_breakdown.rst --tsv $(CHECK_DIR)/power_breakdown.tsv
+
+# The copy of the run's figures gives 1 mW more than its table sums to.
+power-breakdown-fails:
+	$(call require,$(LAYOUT_DIR)/final.v $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json)
+	mkdir -p $(DAMAGED_CHECK_DIR)
+	$(CHECK_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 1.0; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN)/report.json $(DAMAGED_CHECK_DIR)/power_report.json
+	if $(power_breakdown) --report $(DAMAGED_CHECK_DIR)/power_report.json --out $(DAMAGED_CHECK_DIR)/power_breakdown.rst \
+	  --tsv $(DAMAGED_CHECK_DIR)/power_breakdown.tsv > $(DAMAGED_CHECK_DIR)/power_breakdown.log; then \
+	  echo "power breakdown passed a power figure 1 mW over its table"; exit 1; fi
+	grep 'FAIL: the table sums to' $(DAMAGED_CHECK_DIR)/power_breakdown.log
+
+# Sign-off's power over the whole workload run, as 1.x recorded it, from a copy of the design's
+# configuration and limits without the window and its goal. It is a figure for the record.
+WHOLE_RUN_DIR = $(BUILD)/$(DESIGN)/whole_run
+
+power-whole-run:
+	$(call require,$(LAYOUT_DIR)/final.def)
+	mkdir -p $(WHOLE_RUN_DIR) $(BUILD)/signoff
+	$(CHECK_PYTHON) scripts/whole_run_config.py --config signoff/$(DESIGN).toml --out-dir $(WHOLE_RUN_DIR)
+	$(SIGNOFF_PIN) signoff run $(WHOLE_RUN_DIR)/$(DESIGN).toml --only power --out $(BUILD)/signoff/$(DESIGN)-whole-run \
+	  > $(BUILD)/signoff/$(DESIGN)-whole-run.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR) |^figures' $(BUILD)/signoff/$(DESIGN)-whole-run.log; \
+	  test $$status -eq 0 && grep -q '^PASS  power ' $(BUILD)/signoff/$(DESIGN)-whole-run.log
+
+# A stage's database (CHECK_STAGE) with the activity of a sign-off run, to judge a change before
+# routing. Cells that the run's netlist lacks take the activity that propagates to them.
+power-estimate:
+	$(call require,$(CHECK_DEF) $(POWER_RUN)/activity/activity.tcl)
+	mkdir -p $(CHECK_DIR)
+	DEF=$(CHECK_DEF) SDC=$(CHECK_SDC) ACTIVITY=$(POWER_RUN)/activity/activity.tcl OUT=$(CHECK_DIR)/power_$(CHECK_STAGE).tsv \
+	  $(CHECK_PIN) $(OPENROAD) scripts/power_estimate.tcl > $(CHECK_DIR)/power_$(CHECK_STAGE).log 2>&1 \
+	  || { grep -v '^\[' $(CHECK_DIR)/power_$(CHECK_STAGE).log | tail -n 5; exit 2; }
+	tail -n 1 $(CHECK_DIR)/power_$(CHECK_STAGE).log
 
 # TRUNK STAGES
 # The stages from the clock port to the latest register of each clock, at the slow corner.
@@ -218,10 +280,10 @@ gate-clones-fails: $(LAYOUT_DIR)/final.v
 	  > $(DAMAGED_CHECK_DIR)/moved_gate.log; then echo "clone check merged a clone whose GATE was moved"; exit 1; fi
 	grep -m 1 '^FAIL: .*_clone[0-9]*: GATE comes from' $(DAMAGED_CHECK_DIR)/moved_gate.log
 
-checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable check-spares
+checks: cross-domain clock-arrival targets scan-shift reset-x gating scan-enable check-spares power-breakdown
 checks: bench-mixed-5 bench-revision-1
-checks-fails: cross-domain-fails clock-arrival-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails \
-  $(if $(filter sbr3,$(DESIGN)),gate-clones-fails)
+checks-fails: cross-domain-fails clock-arrival-fails power-breakdown-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails \
+  gate-clones-fails
 
-.PHONY: scan-enable scan-enable-fails cross-domain cross-domain-fails clock-arrival clock-arrival-fails targets targets-fails \
+.PHONY: scan-enable scan-enable-fails cross-domain cross-domain-fails clock-arrival clock-arrival-fails power-breakdown power-breakdown-fails power-estimate power-whole-run targets targets-fails \
   scan-shift scan-shift-fails reset-x reset-x-fails trunk-stages gate-clones-fails checks checks-fails

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 from report_format import CannotRun, list_table, pending_key, read_pending, read_tsv
@@ -14,18 +15,40 @@ def read_corner(path):
     for key in ("corner", "parasitics", "clocks", "layout"):
         if key not in header:
             raise CannotRun(f"{path} has no {key} line")
-    pins = {domain: {"register": [], "macro": []} for domain in DOMAINS}
+    pins = {domain: {"register": [], "macro": [], "port": []} for domain in DOMAINS}
     for fields in rows:
-        if len(fields) != 5 or fields[0] != "pin" or fields[2] not in ("register", "macro"):
+        if len(fields) != 6 or fields[0] != "pin" or fields[2] not in ("register", "macro") \
+                or fields[3] not in ("port", "core"):
             raise CannotRun(f"{path}: row not understood: {' '.join(fields)}")
-        _, domain, kind, arrival, name = fields
+        _, domain, kind, side, arrival, name = fields
         if domain not in pins:
             raise CannotRun(f"{path}: pin {name} is on clock {domain}, which the report does not know")
         pins[domain][kind].append((float(arrival), name))
+        if kind == "register" and side == "port":
+            pins[domain]["port"].append((float(arrival), name))
     for domain in DOMAINS:
         if not pins[domain]["register"]:
             raise CannotRun(f"{path} has no register on {domain}")
     return header, pins
+
+
+def read_reference(path):
+    """Mean arrivals of the released layout, from its own figures file."""
+    if not os.path.exists(path):
+        raise CannotRun(f"reference {path} does not exist")
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise CannotRun(f"{path}: line not understood: {line.strip()}")
+            figures[fields[0]] = fields[1]
+    for domain in RATIO_DOMAINS:
+        if f"mean_register_{domain}_ns" not in figures:
+            raise CannotRun(f"reference {path} has no mean_register_{domain}_ns")
+    return figures
 
 
 def spread(values):
@@ -46,10 +69,13 @@ def main():
     parser.add_argument("--pending-prefix", default="", help="key prefix of a derivative's rows, such as sbr3/")
     parser.add_argument("--out", required=True)
     parser.add_argument("--figures", help="figures of the judged corner, for the targets table")
+    parser.add_argument("--reference", help="figures of the released layout, whose mean arrivals are held")
+    parser.add_argument("--mean-tolerance", type=float, default=0.15)
     parser.add_argument("corners", nargs="+", help="per-corner arrival lists")
     args = parser.parse_args()
 
     corners = [read_corner(path) for path in args.corners]
+    reference = read_reference(args.reference) if args.reference else None
     names = [header["corner"] for header, _ in corners]
     if JUDGED_CORNER not in names:
         raise CannotRun(f"no {JUDGED_CORNER} corner among {', '.join(args.corners)}")
@@ -81,6 +107,11 @@ def main():
             if domain in RATIO_DOMAINS:
                 ratio_values += values
             if judged:
+                ports = [arrival for arrival, _ in pins[domain]["port"]]
+                figures[f"mean_register_{domain}_ns"] = sum(registers) / len(registers)
+                if ports:
+                    figures[f"mean_port_register_{domain}_ns"] = sum(ports) / len(ports)
+                    figures[f"port_registers_{domain}"] = len(ports)
                 figures[f"insertion_{domain}_ns"] = max(values)
                 figures[f"skew_{domain}_ns"] = domain_spread
                 if domain in RATIO_DOMAINS and max(values) > args.insertion_limit:
@@ -98,9 +129,30 @@ def main():
             if across > args.skew_limit:
                 misses.append(("clock_arrival/skew/ratio_domains",
                                f"spread across the ratio domains {across:.3f} ns, limit {args.skew_limit:.1f}"))
+        if judged and reference:
+            mean_rows = []
+            for domain in RATIO_DOMAINS:
+                for label, key in (("registers", f"mean_register_{domain}_ns"),
+                                   ("port registers", f"mean_port_register_{domain}_ns")):
+                    if key not in figures and key not in reference:
+                        mean_rows.append([domain, label, "none", "none", "-"])
+                        continue
+                    if key not in figures or key not in reference:
+                        raise CannotRun(f"{domain} has {label} in only one of this layout and the reference")
+                    before = float(reference[key])
+                    shift = figures[key] - before
+                    mean_rows.append([domain, label, f"{before:.3f}", f"{figures[key]:.3f}", f"{shift:+.3f}"])
+                    if abs(shift) > args.mean_tolerance:
+                        misses.append((f"clock_arrival/mean/{domain}/{label.replace(' ', '_')}",
+                                       f"{domain} mean arrival at its {label} {figures[key]:.3f} ns, "
+                                       f"{shift:+.3f} from the reference's {before:.3f}, tolerance {args.mean_tolerance:.2f}"))
+            mean_table = list_table(f"Mean arrival against ``{reference.get('layout', args.reference)}``",
+                                    ["domain", "sinks", "reference (ns)", "this layout (ns)", "shift (ns)"], mean_rows)
         text += [f"{name.capitalize()} corner", "-" * (len(name) + 7), "",
                  f"Parasitics {corner_header['parasitics']}.", ""]
         text += list_table(f"Clock arrival at the {name} corner", header, rows)
+        if judged and reference:
+            text += mean_table
         if judged:
             extremes = []
             for domain in DOMAINS:

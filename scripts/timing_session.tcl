@@ -34,10 +34,12 @@ switch -- $corner {
     stop "corner $corner is neither slow nor fast"
   }
 }
-set corner_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
-foreach macro [list $buffer_macro $context_macro] {
-  lappend corner_libs $kit_dir/sg13g2_sram/lib/${macro}_$macro_view.lib
-}
+# The views are those that sign-off reads: the flow platform's cells and context macro, and the
+# kit's buffer macro. The kit's own copy of the cell views times register paths about 80 ps slower.
+set corner_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_$cell_view.lib \
+  $kit_dir/sg13g2_sram/lib/${buffer_macro}_$macro_view.lib \
+  $platform_dir/lib/${context_macro}_$macro_view.lib]
 foreach file [concat $corner_libs $lef_files] {
   if {![file readable $file]} {
     stop "$file cannot be read"
