@@ -308,22 +308,22 @@ if {$tree_style eq "trunk"} {
       dict lappend groups $group [repeater_input $tap]
     }
 
+    # Loads over the fanout limit are split into runs from west to east, each with a buffer.
+    proc fanout_groups {pins} {
+      global max_fanout_limit
+      set count [expr {int(ceil([llength $pins] / double($max_fanout_limit)))}]
+      set sorted [lsort -real -index 1 [lmap iterm $pins {list $iterm [lindex [pin_location $iterm] 0]}]]
+      set size [expr {int(ceil([llength $pins] / double($count)))}]
+      set result {}
+      for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+        lappend result [lmap entry [lrange $sorted $start [expr {$start + $size - 1}]] {lindex $entry 0}]
+      }
+      return $result
+    }
+
     # TRUNK BUFFERS
     set root_loads {}
     if {$num_pipes > 2} {
-      # Loads over the fanout limit are split into runs from west to east, each with a buffer.
-      proc fanout_groups {pins} {
-        global max_fanout_limit
-        set count [expr {int(ceil([llength $pins] / double($max_fanout_limit)))}]
-        set sorted [lsort -real -index 1 [lmap iterm $pins {list $iterm [lindex [pin_location $iterm] 0]}]]
-        set size [expr {int(ceil([llength $pins] / double($count)))}]
-        set result {}
-        for {set start 0} {$start < [llength $sorted]} {incr start $size} {
-          lappend result [lmap entry [lrange $sorted $start [expr {$start + $size - 1}]] {lindex $entry 0}]
-        }
-        return $result
-      }
-
       # With three bands one channel buffer would drive each band's strip buffer and its macro
       # taps, more than the fanout limit. Each band side instead gets a buffer in the channel at
       # its strip, which feeds a buffer for the strip tiles, one for the column tiles and one for
@@ -374,9 +374,11 @@ if {$tree_style eq "trunk"} {
       set channel_loads {}
       for {set p 0} {$p < $num_pipes} {incr p} {
         if {[dict exists $loads $p.$side]} {
-          set strip_buffer [trunk_buffer $trunk_buffer_cell [dict get $loads $p.$side] [list $x [dict get $strip_y $p]] \
-            ${clock}_trunk_strip$p.$side]
-          lappend channel_loads [repeater_input $strip_buffer]
+          foreach pins [fanout_groups [dict get $loads $p.$side]] {
+            set strip_buffer [trunk_buffer $trunk_buffer_cell $pins [list $x [dict get $strip_y $p]] \
+              ${clock}_trunk_strip$p.$side]
+            lappend channel_loads [repeater_input $strip_buffer]
+          }
         }
       }
       if {[dict exists $loads channel.$side]} {
@@ -451,6 +453,111 @@ if {$tree_style eq "trunk"} {
     -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
   clock_tree_synthesis -clk_nets $leaf_nets -clone_clock_gates -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+
+  # LEAF SIZING
+  # The tree builder drives its clusters with sg13g2_buf_16, which takes several times the power
+  # that the load of a cluster needs. Each flop tap's tree is sized down to its load, smallest cell
+  # first, until every cell meets the slew aim, and the balance pads take up the extra delay.
+  proc tree_repeaters {tap} {
+    set cells {}
+    set pending [list [[repeater_output $tap] getNet]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+          lappend cells $inst
+        }
+        if {[is_repeater $inst] || [is_bank_gate $inst]} {
+          lappend pending [[repeater_output $inst] getNet]
+        }
+      }
+    }
+    return $cells
+  }
+
+  proc output_slew {inst} {
+    return [get_property [sta_pin [repeater_output $inst]] slew_max]
+  }
+
+  proc size_trees {cells floor} {
+    global tree_leaf_cells tree_leaf_slew
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set sizes [lrange $tree_leaf_cells [lsearch $tree_leaf_cells $floor] end]
+    foreach inst $cells {
+      $inst swapMaster [$db findMaster $floor]
+    }
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+      estimate_parasitics -placement
+      set upsized 0
+      foreach inst $cells {
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$index < [llength $sizes] - 1 && [output_slew $inst] > $tree_leaf_slew} {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+          incr upsized
+        }
+      }
+      if {$upsized == 0} {
+        break
+      }
+    }
+  }
+
+  # Every flop tap's tree starts from the smallest cell. A tap whose mean arrival would pass its
+  # target, or a late tap's own mean by more than the allowance, tries the next larger floor, and
+  # keeps the tree as built when even the largest passes it.
+  set target(flop) [expr {$flop_insertion + $extraction_offset}]
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+  set built [dict create]
+  set open {}
+  foreach entry $taps {
+    lassign $entry clock region kind tap
+    if {$kind ne "flop"} {
+      continue
+    }
+    set cells [tree_repeaters $tap]
+    foreach inst $cells {
+      dict set built [$inst getName] [[$inst getMaster] getName]
+    }
+    set limit [expr {max($target(flop) - $insertion_tolerance, [lindex [tap_arrival $tap] 1] + $tree_late_allowance)}]
+    lappend open [list $tap $cells $limit]
+  }
+  foreach floor [lrange $tree_leaf_cells 0 end-1] {
+    size_trees [concat {*}[lmap entry $open {lindex $entry 1}]] $floor
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
+    set late {}
+    foreach entry $open {
+      lassign $entry tap cells limit
+      if {[lindex [tap_arrival $tap] 1] > $limit} {
+        lappend late $entry
+      }
+    }
+    puts "leaf sizing from [lindex $floor 0]: [expr {[llength $open] - [llength $late]}] taps sized, [llength $late] late"
+    set open $late
+    if {[llength $open] == 0} {
+      break
+    }
+  }
+  set db [ord::get_db]
+  foreach entry $open {
+    foreach inst [lindex $entry 1] {
+      $inst swapMaster [$db findMaster [dict get $built [$inst getName]]]
+    }
+  }
+  set counts [dict create]
+  foreach name [dict keys $built] {
+    dict incr counts [[[$block findInst $name] getMaster] getName]
+  }
+  puts "leaf sizing: [llength $open] taps keep their trees as built, cells now $counts"
 
   # BALANCE
   # Taps that arrive early get pad buffers in front, until each is within the tolerance of its target.

@@ -109,9 +109,12 @@ set tap_tile 500.0               ;# at most eight tiles (um) to a band side, so 
 set tree_pad_buffer sg13g2_buf_2
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
+set tree_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_leaf_slew 0.12           ;# ns at the slow corner, at the output of each leaf tree cell
+set tree_late_allowance 0.06     ;# ns that a tap already past its target may come later by
 set tree_cluster_size 8
 set tree_max_skew 0.2
-set clone_gates_by_tile 0        ;# one bank gate a register bank, wherever its registers are
+set clone_gates_by_tile 1        ;# a gate clone in each tile that holds enough of a bank's registers
 set clone_min_span 400.0         ;# um, the spread of a gate's registers from which it is cloned by tile
 set clone_min_sinks 8
 set clone_merge_distance 250.0   ;# um, the farthest a small group of registers joins another group's clone
