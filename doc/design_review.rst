@@ -8,7 +8,10 @@ only faults that it could show with a failing case. Rows R1 to R8 and m1 to m5
 are its findings. Rows C1 to C4 are cases found later by reading the plan. Rows G1 to G4 come
 from the same kind of review of the clock-gating plan, made before the gates
 went into the RTL. Rows D1 to D3 come from the review of the three-pipeline
-derivative's plan, made before its layout. Each
+derivative's plan, made before its layout. Rows P1 to P5 come from the review of
+the plan of revision 2, and rows S1 to S9 from the review of its power changes,
+made with the requirements, the plan and the power breakdown alone before the
+changes were written. Each
 held against the plan as first written and is settled in the specification.
 
 A run given by plusargs is a run of the top-level testbench, as listed in the
@@ -275,6 +278,124 @@ covers it yet.
        has none. Its core is sized at 63% at 3:2.
      - ``make DESIGN=sbr3 check-floorplan`` on the placed design (passing,
        59.2%, every region under 65%) and ``make DESIGN=sbr3 targets``
+   * - P1 power averaged over an idle run
+     - The whole workload run idles the ingest side for at least 32% of it
+       and the spreader for 40%, so a unit gated while idle counts about a
+       third of its saving, and a goal on the whole run can pass with the
+       sustained power well above it.
+     - serious
+     - The power is judged on one TTI period of back-to-back operation (the
+       window), and each goal is 85% of the 1.x layout's power on it.
+     - Sign-off's power on the window at every whole run, the baselines in
+       the power run record (``sbr-base2``, ``sbr3-base2``)
+   * - P2 every run fails at ID
+     - The bench checks ID[7:4] against ``+id_revision`` (1 unless given), and
+       revision 2 reads 2.
+     - serious
+     - Every run gets ``+id_revision=2``, which changes one compare and no
+       activity.
+     - Sign-off's bench on revision 2 (12 of 12, ``sbr3-bench``), and
+       ``make bench-revision-1``, which fails at ID alone
+   * - P3 1.x releases against revision 2's lock
+     - After 2.0 the lock holds revision 2's bench and goals, so a rebuild of
+       1.0 or 1.2 from its commit fails the lock check and misses the goals.
+     - minor
+     - The README gives each release's commit and command, and says that
+       each was signed off against the lock of its time.
+     - None needed
+   * - P4 mean arrival moved by the tree
+     - Less padding lowers a ratio domain's mean register arrival while the
+       latest and earliest taps stay, so the port budgets, which count from
+       the mean, move against the neighbours and no rule sees it.
+     - serious
+     - Each ratio domain's mean register arrival and mean port-register
+       arrival stay within 0.15 ns of 1.x's, as well as its latest under
+       3.0 ns.
+     - ``make clock-arrival`` at every whole run against
+       ``runs/clock-arrival-1x-*.tsv``, and ``make clock-arrival-fails``,
+       which fails on a reference 0.2 ns later on clk_quarter
+   * - P5 goal rounded up
+     - 0.85 x 56.43 mW is 47.97 mW, so a goal of 48.0 mW passes a cut of
+       14.96%.
+     - minor
+     - Each goal is rounded down from 85% of its measured baseline.
+     - The goals in the locked limits
+   * - S1 ``sbr``'s goal on the upper estimates
+     - ``sbr`` must save 10.18 mW from its baseline, and the low ends of the
+       plan's estimates sum to 9.5 mW. The tree change cannot be read from
+       the breakdown, whose root-to-gate part also holds the trunk, and the
+       baseline is 2.6 mW above 1.0's without a reason.
+     - serious
+     - The breakdown splits each tree into trunk, taps, leaf trees and pads.
+       The tree change is measured on both tree databases before it is
+       written. The difference from 1.0 stays unexplained, because 1.0 cannot
+       run on this bench.
+     - Tree trials t1 to t7 and the routed runs ``sbr-w12`` (38.05 mW) and
+       ``sbr3-w12`` (58.35 mW), in the power run record
+   * - S2 smaller leaves push ``sbr``'s latest register
+     - ``sbr``'s latest registers are behind unpadded taps at 2.982 ns, so
+       18 ps of leaf slowdown passes 3.0 ns and 47 ps the spread.
+     - serious
+     - A tap's tree is sized only while the tap's mean stays under its target,
+       or for a tap already past it within 0.06 ns of its own mean, else it
+       keeps its tree. Gate clones by tile shorten ``sbr``'s late trees.
+     - ``make clock-arrival`` on ``sbr-w12`` (latest 2.812 ns, spread
+       0.477 ns) and at every whole run
+   * - S3 gate enables lose the leaf slowdown
+     - The taps are balanced at the registers, so a slower tree behind a bank
+       gate clocks the gate earlier by as much, which every enable path pays.
+     - serious
+     - The gating checks are part of sign-off's slack, and the change is
+       taken only if they pass.
+     - Sign-off's slack on ``sbr-w12`` and ``sbr3-w12`` (+0.428 and
+       +0.135 ns)
+   * - S4 isolation on the ownership logic
+     - Isolating on "slot writes this buffer" puts the stall and ownership
+       logic in front of a tree of about four levels to 1,200 registers.
+     - serious
+     - The condition is the slot's valid bit and its group parity, both
+       registers of the address unit. Ownership and stall stay in the load.
+     - Sign-off's slack on the routed layouts
+   * - S5 isolation unchecked
+     - The proof of the netlist against the new RTL cannot see a wrong
+       condition, and the bench's chips can hide a lost nibble.
+     - serious
+     - The netlist of the RTL before the change is proved against the RTL
+       after it, registers free.
+     - ``make equiv-before`` (EQUIVALENT on both designs). A copy isolated on
+       the wrong parity was NOT-EQUIVALENT. The bench is locked, so the case
+       with an odd N_t,sys is not added, and the proof covers every state.
+   * - S6 isolation removed by synthesis
+     - The isolation is redundant at the registers, so synthesis may drop it
+       and the saving with it.
+     - minor
+     - The saving is measured on the routed netlist by sign-off's own
+       simulation.
+     - ``sbr-w12`` and ``sbr3-w12``: logic fell from 16.64 to 9.14 mW and from
+       25.27 to 12.67 mW. Sign-off's mutants left no new survivor
+       (``sbr3-bench``).
+   * - S7 estimate misleads
+     - A tree-database estimate mixes stages with the routed figure, and
+       propagated activity does not follow a changed RTL.
+     - minor
+     - Changes are compared with the baseline's own tree-database estimate,
+       and the RTL change is judged only by sign-off's power on the routed
+       layout.
+     - Estimate against sign-off on the baselines (77.35 against 77.31 mW,
+       52.87 against 53.01 mW)
+   * - S8 delay cells at the fast corner
+     - A delay cell in place of several pads can leave a tap off by up to its
+       own delay, which shows at the fast corner only.
+     - minor
+     - Delay cells were not used, because the goals were met without them.
+     - None needed
+   * - S9 recovery margin undefined
+     - Setup recovered on global routes can go negative at sign-off, and
+       ``sbr3`` had +0.067 ns.
+     - minor
+     - Power recovery sizing was not used, because the goals were met
+       without it.
+     - None needed
 
 The review also worked through the following and found that they hold: the
 macro sizes and their 2.66 mm2, 1,440 words a TTI and 960 of 1,024 words a

@@ -325,6 +325,26 @@ layers alone. What the chip sees change:
 
 The run record ``runs/eco1.rst`` lists every spare, pin and net of the change.
 
+Revision 2
+----------
+
+Release 2.0 builds both designs from revision 2 of the RTL, which holds
+ECO 1's change. What the chip sees against 1.x:
+
+* The ports, pins, pin order, outline and supplies are those of 1.x. The
+  abstracts differ only in their obstructions and antenna figures.
+* Every port and register behaves as in revision 1. ID reads 0x5342_5222 on
+  ``sbr`` and 0x5342_5223 on ``sbr3``.
+* Power in back-to-back operation is about a quarter lower. The leaf trees
+  of the clock are sized to their load, and the gather's symbol broadcast
+  is held still for the buffers that a slot does not write.
+* The mean clock arrival of each ratio domain's registers, and of its port
+  registers, is within 0.15 ns of 1.x's, so the neighbours' insertion delay
+  and the port budgets stay as agreed. The project's clock arrival check
+  holds this at every whole sign-off run.
+
+The run record "Power recovery of revision 2" gives the figures and the runs.
+
 How a fix is made
 -----------------
 

@@ -12,7 +12,9 @@ slice (``dec_llr[36p+35:36p]``, ``can_tag[8p+7:8p]`` and so on). P is
 ID[7:4] gives the revision. Revision 0 is ``sbr`` 1.0 and ``sbr3`` 1.1 as
 built. Revision 1 is ``sbr3`` after the metal-only ECO 1, and it differs from
 revision 0 in two things only: a TTI flagged long, short or bad context
-carries the tag 0, and ID reads revision 1.
+carries the tag 0, and ID reads revision 1. Revision 2 is both designs built
+from the RTL of release 2.0. It behaves as revision 1 at every port and
+register, and ID reads revision 2.
 
 The processing that turns a TTI's beats into its chips is given in the
 specification. This document gives what is seen at the ports and registers.
@@ -99,7 +101,7 @@ Ports
      - out
      - 8P
      - clk_quarter
-     - Output tag of the TTI being sent. In revision 1, 0 for a flagged TTI.
+     - Output tag of the TTI being sent. From revision 1, 0 for a flagged TTI.
    * - ``can_phase``
      - out
      - 1
@@ -227,8 +229,8 @@ TTI's last beat ``can_valid`` falls. When the next TTI is already waiting, it
 stays low for about 10 to 14 clk_quarter cycles while the spreader copies the
 next descriptor and fills its read queues. The canceller can still count 960
 beats to find the TTI boundary. ``can_tag`` holds the output tag from the TTI's
-channel word on all of its beats, or in revision 1 the tag 0 when the TTI is
-flagged. A pipeline sends its TTIs in the order in which their last beats were
+channel word on all of its beats, or from revision 1 the tag 0 when the TTI
+is flagged. A pipeline sends its TTIs in the order in which their last beats were
 accepted. The chips and tag are don't-care while ``can_valid`` is low.
 
 ``can_phase`` is a clk_core output that marks the clk_quarter phase, so that
@@ -280,7 +282,8 @@ Address map
      - RO
      - hclk
      - 0x5342_5200 + 0x10 x revision + NUM_PIPES (0x5342_5202 in sbr 1.0,
-       0x5342_5203 in sbr3 1.1, 0x5342_5213 in sbr3 after ECO 1)
+       0x5342_5203 in sbr3 1.1, 0x5342_5213 in sbr3 after ECO 1,
+       0x5342_5222 and 0x5342_5223 in revision 2)
    * - 0x0004
      - STATUS
      - RO
@@ -326,7 +329,8 @@ Registers
      - 0x534252
    * -
      - [7:4]
-     - Revision: 0 in sbr 1.0 and sbr3 1.1, 1 in sbr3 after ECO 1.
+     - Revision: 0 in sbr 1.0 and sbr3 1.1, 1 in sbr3 after ECO 1, 2 in
+       both designs of release 2.0.
    * -
      - [3:0]
      - NUM_PIPES
@@ -411,7 +415,7 @@ and the block ignores them. The contents survive both resets.
      - E-DPDCH4
    * - [29:22]
      - ``out_tag``
-     - Driven on ``can_tag`` for the TTI. In revision 1 a flagged TTI
+     - Driven on ``can_tag`` for the TTI. From revision 1 a flagged TTI
        drives 0 instead, and software gives no good context the tag 0.
    * - [63:30]
      -
@@ -448,7 +452,7 @@ when the context is bad, so a TTI with S = 0 is flagged both bad and long.
 
 A flagged TTI still moves through its half. The canceller receives 960 beats
 of zero chips on both branches. ``can_tag`` is the context's ``out_tag`` in
-revision 0 and 0 on all 960 beats in revision 1, the tag with which the
+revision 0 and 0 on all 960 beats from revision 1, the tag with which the
 canceller subtracts nothing. ``TTI_COUNT[31:16]`` counts the TTI and
 ``PIPE_STATUS`` shows why. No symbol of a long TTI is written past its
 channel-bit count. The other half and the other pipelines are not affected,

@@ -1610,6 +1610,126 @@ The layout of ECO 1, with a spare MUX2 in front of each ``can_tag`` register
 and ID bit 4 taken through two spares, is kept in release 1.2 (tag ``v1.2``)
 with its plan and flow.
 
+Power recovery
+--------------
+
+Revision 2 must draw at most 85% of the 1.x layouts' power on one TTI period
+of back-to-back operation, the window of the workload run in which the second
+TTI enters on every pipeline while the first leaves (43.3 to 80.8 us on
+``sbr``, 46.0 to 83.5 us on ``sbr3``). The goals are 42.83 mW on ``sbr`` and
+66.76 mW on ``sbr3``. The outline, pins, clocks, clock latency, spares and
+every other target stay as they are, and so do the bench, the model and the
+workload's activity.
+
+The revision 2 layouts without any power change read as follows on the window
+(sign-off's power check, runs ``sbr-base2`` and ``sbr3-base2``, split by
+``make power-breakdown``):
+
+==================================  ============  ============
+group (mW)                          ``sbr``       ``sbr3``
+==================================  ============  ============
+clock, root to the bank gates       12.89         17.36
+bank clock gates                    1.02          2.37
+clock, bank gates to registers      8.06          11.68
+registers                           12.22         17.36
+logic                               16.64         25.27
+macros                              2.15          3.23
+leakage                             0.03          0.05
+total                               53.01         77.31
+goal                                42.83         66.76
+==================================  ============  ============
+
+Two things stand out:
+
+* The clock network is 41% of the total. Nearly all of it is in
+  ``sg13g2_buf_16``: 3,302 of them on ``sbr`` and 5,053 on ``sbr3``, 17.0 and
+  24.7 mW. The tree builder's leaves aim at 84 ps of slew at the registers
+  and take the largest buffer, which drives about seven flops (some 20 fF)
+  from an input of 17 fF. Internal power is two thirds of theirs.
+* The gather's broadcast of each slot's symbol and row to its 4,800 nibble
+  registers is buffered to the library's fanout limit of eight. About 13,000
+  minimum-size repeaters on ``sbr3`` carry it, and the trees toggle with every
+  symbol whether a buffer takes it or not. Repeaters are 14.5 mW on ``sbr3``
+  and 9.2 mW on ``sbr``, of which about 11.4 and 7.5 mW are these trees.
+
+Registers are clocked only when loaded (99.6% behind a bank gate), and the
+macros are at their access floor, so neither is a candidate.
+
+The changes, largest saving first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 14 46
+
+   * - Id
+     - Change
+     - Estimate (``sbr`` / ``sbr3``)
+     - Risk and cover
+   * - W1
+     - Clock leaf trees sized to their load after the tree builder, from
+       ``sg13g2_buf_2`` up, until each cell meets 0.12 ns of slew at the slow
+       corner. A tap's tree is sized only while the tap's mean arrival stays
+       under its target, or, for a tap already past it, within 0.06 ns of its
+       own mean. ``sbr`` takes the gate clones by tile that ``sbr3`` has, so
+       that fewer of its taps arrive late. The trunk and taps keep
+       ``sg13g2_buf_16``.
+     - 6 to 8 / 9 to 11 mW
+     - Slower leaves change each tap's own delay, and the balancing step pads
+       the taps to the same 2.65 ns target as before, so the mean arrivals
+       stay. Late taps can come later by the allowance. Slew at the flops
+       rises, which costs setup a little, and a bank gate is clocked earlier
+       by the slowdown of its own tree, which its enable path pays.
+       ``make clock-arrival`` holds the latest arrival under 3.0 ns, the spread
+       under 0.6 ns and each ratio domain's mean register and port register
+       arrival within 0.15 ns of 1.x's, at every whole run. Sign-off's clock
+       slew, gating and setup checks cover the rest.
+   * - W2
+     - Operand isolation on the gather's broadcast: each buffer's lanes see a
+       slot's symbol and row only from a valid slot of the buffer's group
+       parity, else zero. Both terms are registers of the address unit. The
+       nibble registers load only under a stronger condition, so no register
+       sees a change.
+     - 2 to 3 / 3 to 4 mW
+     - A wrong condition loses or corrupts symbols. The locked bench compares
+       every chip with the model, and ``make equiv-before`` proves the
+       netlist of the RTL before the change equal to the RTL after it. The
+       AND gate in front of each tree adds a gate to paths that start at
+       registers.
+   * - W3
+     - Padding in front of the taps from delay cells in place of chains of
+       ``sg13g2_buf_2``.
+     - 0.5 / 0.8 mW
+     - Delay cells vary more with the corner, so a padded tap can move
+       against an unpadded one at the fast corner. Hold at the fast corner
+       and the spread are judged by sign-off and ``make clock-arrival``.
+   * - W4
+     - Power recovery sizing after the tree and after routing, on paths with
+       slack, with the same timing targets.
+     - 0.5 to 1 mW each
+     - Less setup slack where the cells shrink. ``sbr3``'s slow corner had
+       +0.067 ns at 1.1, so the recovery keeps a setup margin and sign-off's
+       slack check covers the rest.
+
+A change to the tree is judged on the clock-tree database with the window's
+activity (``make power-estimate``, the activity of the baseline's sign-off
+run, with cells that the change adds taking the activity that propagates to
+them), and every change by sign-off on the routed layout. W1 and W2 were
+enough:
+
+==================  ============  ============
+window power (mW)   ``sbr``       ``sbr3``
+==================  ============  ============
+1.x                 50.396        78.544
+baseline            53.012        77.313
+W1 (estimate)       48.68         66.63
+W1 and W2           38.051        58.350
+goal                42.83         66.76
+==================  ============  ============
+
+W3 and W4 were not made, so the padding and the logic sizes are those of the
+1.x flow. The run record "Power recovery of revision 2" holds the trials, the
+breakdowns before and after, and the clock figures.
+
 
 Risks
 =====
