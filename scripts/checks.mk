@@ -40,7 +40,7 @@ TTI_OUT_LIMIT = 960
 UTILIZATION_BAND = 0.02
 ASPECT_TOLERANCE = 0.01
 # The workload run of the last whole sign-off run prints the throughput figures.
-BENCH_LOG ?= $(wildcard $(BUILD)/signoff/$(DESIGN)/bench/run.test=workload.log)
+BENCH_LOG ?= $(firstword $(wildcard $(BUILD)/signoff/$(DESIGN)/bench/run.test=workload.log $(BUILD)/signoff/$(DESIGN)/bench/run.test=workload$(comma)*.log))
 
 # The checks take the design as it stands and never rebuild it.
 require = for file in $(1); do test -f $$file || { echo "FAIL: $$file does not exist"; exit 2; }; done
