@@ -165,30 +165,119 @@ macros                                    2.15       3.23
 total                                     38.05      58.35
 ========================================  =========  =========
 
+Whole run
+---------
+
+Sign-off's goal is on the window. For comparison with the records of 1.x,
+``make power-whole-run`` ran the same power check over the whole workload run
+from a copy of the configuration without the window. The baselines were
+measured the same way on their saved DEFs (runs ``sbr-base2-whole-run`` and
+``sbr3-base2-whole-run``, configurations written by the same script with the
+baseline's files).
+
+=============  ===========  ===========  ============  ==================
+design         1.x record   baseline     revision 2    run
+=============  ===========  ===========  ============  ==================
+``sbr``        36.676 mW    39.085 mW    28.653 mW     ``sbr-whole-run``
+``sbr3``       56.42 mW     55.009 mW    44.044 mW     ``sbr3-whole-run``
+=============  ===========  ===========  ============  ==================
+
+The first attempt at these runs and at the release sign-off filled the disk:
+each of sign-off's fault runs copies up to 3 GB of the project to /var/tmp,
+and old build folders of earlier releases were still on the machine. The
+whole-run checks of ``sbr3`` and the ``faults`` check of ``sbr`` failed with
+``No space left on device``, and were run again once the old folders were
+removed.
+
 Timing and clocks
 -----------------
 
 Sign-off's slack, clocks and electrical checks passed on both routed layouts
 (``sbr-w12``, ``sbr3-w12``): setup +0.428 ns and hold +0.068 ns on ``sbr``,
-setup +0.135 ns and hold +0.064 ns on ``sbr3``. ``make clock-arrival`` on
-those runs' parasitics, against the 1.x references in
-``runs/clock-arrival-1x-*.tsv``:
+setup +0.135 ns and hold +0.064 ns on ``sbr3``. ``make clock-arrival``
+against the 1.x references in ``runs/clock-arrival-1x-*.tsv``, on ``sbr-w12``'s
+parasitics for ``sbr`` and on the release run's (``signoff-2.0-sbr3``) for
+``sbr3``:
 
-=============================  ==========  ==========  ==========  ==========
-slow corner (ns)               ``sbr`` 1.0 ``sbr`` 2   ``sbr3`` 1.1 ``sbr3`` 2
-=============================  ==========  ==========  ==========  ==========
-clk_core latest                2.793       2.812       2.932       SBR3_CORE_MAX
-clk_half latest                2.766       2.724       2.806       SBR3_HALF_MAX
-clk_quarter latest             2.945       2.741       2.817       SBR3_QUARTER_MAX
-spread across ratio domains    0.543       0.477       0.517       SBR3_SPREAD
-clk_core register mean         2.642       2.623       2.753       SBR3_CORE_MEAN
-clk_core port register mean    2.675       2.638       2.826       SBR3_CORE_PORT
-clk_half register mean         2.668       2.630       2.675       SBR3_HALF_MEAN
-clk_quarter register mean      2.666       2.581       2.718       SBR3_QUARTER_MEAN
-clk_quarter port register mean 2.678       2.578       2.735       SBR3_QUARTER_PORT
-=============================  ==========  ==========  ==========  ==========
+==============================  ===========  =========  ============  ==========
+slow corner (ns)                ``sbr`` 1.0  ``sbr`` 2  ``sbr3`` 1.1  ``sbr3`` 2
+==============================  ===========  =========  ============  ==========
+clk_core latest                 2.793        2.812      2.932         2.954
+clk_half latest                 2.766        2.724      2.806         2.778
+clk_quarter latest              2.945        2.741      2.817         2.785
+spread across ratio domains     0.543        0.477      0.517         0.578
+clk_core register mean          2.642        2.623      2.753         2.686
+clk_core port register mean     2.675        2.638      2.826         2.675
+clk_half register mean          2.668        2.630      2.675         2.689
+clk_quarter register mean       2.666        2.581      2.718         2.624
+clk_quarter port register mean  2.678        2.578      2.735         2.639
+==============================  ===========  =========  ============  ==========
 
 The 1.x figures are from the released layouts with sign-off's parasitics,
 read with the Liberty that sign-off reads. The project's timing checks read
 the kit's copy of the cell Liberty until this revision, which put 1.0's
 clk_quarter latest at 2.982 ns.
+
+``sbr3``'s clk_core port registers (280 of them, at the decoder inputs and
+``dec_ready``) arrive 0.152 ns before 1.1's, against a tolerance of 0.15 ns.
+In 1.1 they sat behind taps that were past their target, 0.07 ns later than
+the domain's mean. With the sized trees they come close to the mean. The miss
+is open in the pending list. The next attempt holds the taps of port registers
+to 1.x's port mean in the balance step, in place of the common target.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of 4c96792. Its
+builds gave the same final DEFs as the working runs above (md5 6c8bd3cd... on
+``sbr``, d839c428... on ``sbr3``). The first pass filled the disk during
+``sbr``'s fault runs, as said above, and ended at ``faults``. After the old
+folders were removed, ``make DESIGN=sbr3 design-signoff`` and then ``make
+DESIGN=sbr design-signoff`` ran again on the same clone with ``--record``:
+
+================  ========================  ==========  ==========  =========
+run               verdict                   power (mW)  setup (ns)  hold (ns)
+================  ========================  ==========  ==========  =========
+signoff-2.0-sbr3  SIGNOFF PASS, 30 checks   58.350      +0.135      +0.064
+signoff-2.0-sbr   SIGNOFF PASS, 30 checks   38.051      +0.428      +0.068
+================  ========================  ==========  ==========  =========
+
+Slack of ``sbr3`` by mode and corner (setup / hold, ns):
+
+=====  ==================  ==================  ==================
+mode   slow                typical             fast
+=====  ==================  ==================  ==================
+func   +0.135 / +0.213     +1.567 / +0.115     +2.264 / +0.064
+shift  +23.613 / +0.213    +25.577 / +0.115    +26.680 / +0.064
+=====  ==================  ==================  ==================
+
+lock was N/A in the clone, which has no lock beside it, and record was written
+rather than compared. Among the project's checks after the runs, three
+failed:
+
+* ``sbr3`` clock arrival, the port-register mean above.
+* ``targets`` on both designs could not find the workload's log, because the
+  bench runs' log names now carry ``id_revision=2``. The check ends NOT RUN
+  in that case, as it must. With the log named on the command line it passed
+  on both layouts, and the make rule now finds the new name.
+* ``sbr``'s model check: the slow model's setup slack on ``dec_last[0]`` is
+  1.100 ns against 1.144 ns in the flat block, 44 ps apart against the check's
+  40 ps. The model is the pessimistic side. It is open in the pending list.
+
+The verdict lines of the two runs:
+
+::
+
+   figures: bench_tti_in_cycles=5785 bench_tti_out_cycles=960 synth_cells=1.2
+   742e+05 die_area_um2=8.9176e+06 core_area_um2=8.8065e+06 cell_area_um2=2.8
+   064e+06 wire_length_um=1.1681e+07 power_mw=58.35 period_ns=6.5104 setup_sl
+   ack_ns=0.13548 hold_slack_ns=0.063533 timed_endpoints=1.0269e+05 exception
+   s=16 excepted_endpoints=246 max_delays_ns=6.5104
+   SIGNOFF PASS sbr3: 30 passed; not applicable: lock, frozen, levels, record
+   figures: bench_tti_in_cycles=5784 bench_tti_out_cycles=960 synth_cells=855
+   11 die_area_um2=6.0667e+06 core_area_um2=5.9751e+06 cell_area_um2=1.8707e+
+   06 wire_length_um=7.4428e+06 power_mw=38.051 period_ns=6.5104 setup_slack_
+   ns=0.42756 hold_slack_ns=0.067851 timed_endpoints=69272 exceptions=16 exce
+   pted_endpoints=242 max_delays_ns=6.5104
+   SIGNOFF PASS sbr: 30 passed; not applicable: lock, frozen, levels, record
+

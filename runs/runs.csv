@@ -61,3 +61,24 @@ release-1.2-eco,2026-12-24,dee9f07,signoff,0.067,0,0.092,,0,2918626
 ci-1.2,2026-12-24,dee9f07,ci,,,,0,0,
 release-sbr3-eco1,2026-12-24,dee9f07,signoff,0.067,0,0.092,,0,2918626
 equiv-released-whole,2026-12-24,uncommitted,equiv,,,,,,
+sbr-1.0-slack,2026-12-24,0df013e,signoff,0.225,0,0.081,,,
+sbr-base2,2026-12-24,c9e2d3b,signoff,0.267,0,0.069,,,
+sbr3-base2,2026-12-24,c9e2d3b,signoff,0.281,0,0.086,,,
+tree-sbr3-t1,2026-12-24,uncommitted,cts,0.152,0,,,,
+tree-sbr3-t2,2026-12-24,uncommitted,cts,0.195,0,,,,
+tree-sbr3-t3,2026-12-24,uncommitted,cts,0.104,0,,,,
+tree-sbr3-t4,2026-12-24,uncommitted,cts,0.202,0,,,,
+tree-sbr3-t5,2026-12-24,uncommitted,cts,0.183,0,,,,
+tree-sbr-t5s,2026-12-24,uncommitted,cts,0.335,0,,,,
+tree-sbr-t6s,2026-12-24,uncommitted,cts,0.263,0,,,,
+tree-sbr3-t7,2026-12-24,uncommitted,cts,0.232,0,,,,
+tree-sbr-t7s,2026-12-24,uncommitted,cts,0.238,0,,,,
+sbr-w12,2026-12-24,4c96792,signoff,0.428,0,0.068,,,
+sbr3-w12,2026-12-24,4c96792,signoff,0.135,0,0.064,,,
+sbr-whole-run,2026-12-24,4c96792,power,,,,,,
+sbr3-whole-run,2026-12-24,4c96792,power,,,,,,
+sbr-base2-whole-run,2026-12-24,c9e2d3b,power,,,,,,
+sbr3-base2-whole-run,2026-12-24,c9e2d3b,power,,,,,,
+signoff-2.0-first,2026-12-24,4c96792,signoff,0.428,0,0.068,,0,
+signoff-2.0-sbr3,2026-12-24,4c96792,signoff,0.135,0,0.064,,0,
+signoff-2.0-sbr,2026-12-24,4c96792,signoff,0.428,0,0.068,,0,
