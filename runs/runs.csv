@@ -82,3 +82,4 @@ sbr3-base2-whole-run,2026-12-24,c9e2d3b,power,,,,,,
 signoff-2.0-first,2026-12-24,4c96792,signoff,0.428,0,0.068,,0,
 signoff-2.0-sbr3,2026-12-24,4c96792,signoff,0.135,0,0.064,,0,
 signoff-2.0-sbr,2026-12-24,4c96792,signoff,0.428,0,0.068,,0,
+ci-2.0,2026-12-24,f0c468f,ci,,,,0,0,
