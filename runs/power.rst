@@ -281,3 +281,10 @@ The verdict lines of the two runs:
    pted_endpoints=242 max_delays_ns=6.5104
    SIGNOFF PASS sbr: 30 passed; not applicable: lock, frozen, levels, record
 
+
+CI
+--
+
+``.ci/run`` on a clean clone of f0c468f with an empty HOME (``ci-2.0``)
+passed in 30 min 22 s, without the ECO that 1.2's CI carried. The
+equivalence proofs of both routed netlists ended EQUIVALENT in it.
