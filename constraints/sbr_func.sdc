@@ -96,9 +96,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # The crossing has no phase relation to check, and its bound keeps the wire
 # short enough that the synchronizer or the qualifying handshake decides.
 set ahb_request_sync [get_pins {u_ahb.u_core.u_request_sync.chain[0]*/D}]
-set ahb_acknowledge_sync [get_pins {u_ahb.u_acknowledge_sync.chain[0]*/D}]
+set ahb_acknowledge_sync [get_pins {u_ahb.u_acknowledge_sync_0.chain[0]*/D u_ahb.u_acknowledge_sync_1.chain[0]*/D}]
 set ahb_ready_sync [get_pins {u_ahb.u_ready_sync.chain[0]*/D}]
-set ahb_held_request [get_cells {u_ahb.request_write* u_ahb.request_window* u_ahb.request_address* u_ahb.request_wdata*}]
+set ahb_held_request [get_cells {u_ahb.request_write* u_ahb.request_window* u_ahb.request_address* u_ahb.request_wdata*
+  u_ahb.request_tag*}]
 set core_held_read [get_cells {u_ahb.u_core.read_data*}]
 
 # The request level enters clk_core only through its two-flop synchronizer.
@@ -106,7 +107,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to $ah
 # The synchronizer samples the level at any phase, so hold has no meaning here.
 set_false_path -hold -from [get_clocks hclk] -to $ahb_request_sync
 
-# The acknowledge level enters hclk only through its four-flop synchronizer.
+# Each acknowledge line enters hclk only through its four-flop synchronizer.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $ahb_acknowledge_sync
 # The synchronizer samples the level at any phase, so hold has no meaning here.
 set_false_path -hold -from [get_clocks clk_core] -to $ahb_acknowledge_sync
@@ -116,9 +117,9 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to
 # The synchronizer samples core_alive at any phase, so hold has no meaning here.
 set_false_path -hold -from [get_clocks clk_core] -to $ahb_ready_sync
 
-# The held address, write flag and data are loaded with the request,
-# and clk_core reads them no sooner than one period after the request reaches
-# its synchronizer, so one period bounds them.
+# The held address and write flag are loaded at the address phase, and the
+# data and tag with the request. clk_core reads them no sooner than one period
+# after the request reaches its synchronizer, so one period bounds them.
 set_max_delay -ignore_clock_latency $core_period -from $ahb_held_request -to [get_clocks clk_core]
 # The held request fields are stable whenever clk_core reads them.
 set_false_path -hold -from $ahb_held_request -to [get_clocks clk_core]

@@ -38,17 +38,17 @@ reason = "the AHB request level reaches clk_core only through the two-flop u_ahb
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_core.acknowledge", "u_ahb.u_core.core_alive"]
-reason = "the acknowledge level and core_alive reach hclk only through u_ahb.u_acknowledge_sync (four flops) and u_ahb.u_ready_sync (two flops)"
+reason = "the two acknowledge lines and core_alive reach hclk only through u_ahb.u_acknowledge_sync_0 and u_ahb.u_acknowledge_sync_1 (four flops each) and u_ahb.u_ready_sync (two flops)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.request_write", "u_ahb.request_window", "u_ahb.request_address", "u_ahb.request_wdata"]
+from = ["u_ahb.request_write", "u_ahb.request_window", "u_ahb.request_address", "u_ahb.request_wdata", "u_ahb.request_tag"]
 reason = "held by hclk while the request is high, and read by clk_core only once u_request_sync shows the request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_core.read_data"]
-reason = "held by clk_core while the acknowledge is high, and loaded into ahb_hrdata only once u_acknowledge_sync shows it"
+reason = "held by clk_core while an acknowledge line is high, and loaded into ahb_hrdata only once its synchronizer shows it"
 
 [[crossing]]
 scheme = "reset"
