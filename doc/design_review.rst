@@ -187,10 +187,14 @@ covers it yet.
      - serious
      - The core's readiness crosses as a plain synchronized level, the
        handshake is four-phase (return to zero), and the acknowledge
-       synchronizer (4 flops) is longer than the readiness one (2 flops), so
-       a core reset is seen first. After ``hresetn`` the acknowledge is read
-       as high for four hclk cycles.
-     - ``+test=core_reset`` and ``+test=ahb_reset`` (passing)
+       synchronizers (4 flops) are longer than the readiness one (2 flops), so
+       a core reset is seen first. Each request carries a tag and is
+       completed only by the acknowledge line of its tag, and the core serves
+       no request raised while it was in reset. After ``hresetn`` both
+       acknowledge lines are read as high for four hclk cycles.
+     - ``+test=core_reset`` (with its sweep of short core resets before and
+       during a register read followed at once by a context read) and
+       ``+test=ahb_reset`` (passing)
    * - C4 odd number of trellis steps
      - A code block with odd K has K + 4 steps, an odd count. No rule said
        how such steps fill beats. The decoder, the model and the RTL could

@@ -114,8 +114,9 @@ is the third ``clk_core`` edge after that sample.
 
 ``can_phase`` is low while the core is in reset. After ``rst_core_n`` is
 released the dividers restart in phase, and the first ``clk_quarter`` edge is
-the fourth ``clk_core`` edge, so the canceller must take the phase again after
-every core reset.
+the sixth ``clk_core`` edge, counting as edge 1 the first that samples
+``rst_core_n`` high, so the canceller must take the phase again after every
+core reset.
 
 Resets
 ======
@@ -133,7 +134,10 @@ Power-up
   running, because the context unit's reset is synchronous.
 * Release the two resets in any order.
 * Software reads STATUS until ``core_ready`` is 1. A read in the first ``hclk``
-  cycle after the release of ``hresetn`` returns 0.
+  cycle after the release of ``hresetn`` returns 0. ``core_ready`` falls within
+  about four ``hclk`` cycles of the assertion of ``rst_core_n``, so after a
+  short pulse it can still read 1 just after the release: software polls it
+  from four ``hclk`` cycles after the release.
 * Software writes every context that it will use. The context memories are not
   reset and are unknown at power-up.
 * The decoder can then send TTIs. ``dec_ready`` rises only once the reset
@@ -153,7 +157,9 @@ Each reset alone
    * - ``rst_core_n``
      - TTIs in flight are dropped and not counted. ``dec_ready``,
        ``can_valid`` and ``can_phase`` are low, and core-side AHB accesses get
-       ERROR. The hclk-side registers answer normally.
+       one or more wait states and then ERROR. ``core_ready`` falls within
+       about four ``hclk`` cycles of the assertion. The hclk-side registers
+       answer normally.
      - Context memory contents and every hclk register.
      - A core-side AHB transfer in the first ``hclk`` cycle gets ERROR, and a
        decoder beat offered in the first ``clk_core`` cycle waits with
@@ -163,7 +169,9 @@ Each reset alone
        at 0. The pipelines keep running.
      - Pipelines, TTIs in flight, counters and context memories.
      - A transfer in the first ``hclk`` cycle is accepted. A core-side access
-       waits with ``ahb_hreadyout`` low for at least four ``hclk`` cycles.
+       waits with ``ahb_hreadyout`` low for at least four ``hclk`` cycles and
+       then completes. In those four cycles ``core_ready`` reads 0 while the
+       core runs.
 
 A core reset can leave the canceller with fewer than 960 beats of the TTI it
 was receiving, and it must discard that TTI. Both this and the new phase are
@@ -293,6 +301,9 @@ one source. In functional mode ``scan_en`` and ``test_mode`` must be held at 0.
   timed as a mode of its own.
 * The SRAM macros are not in the chains, and their BIST inputs are tied low
   inside the block, so the chip has no test access to them through the block.
+* Shift mode can change any word of the context memories, because the macro
+  enables, address and data come from scan registers and the macro clock runs
+  in shift, so software writes every context again after a scan session.
 
 Metal-only fixes
 ================

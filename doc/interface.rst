@@ -210,7 +210,9 @@ with ``dec_last``, is the first beat of a TTI. ``dec_tag`` is read on that beat
 only and selects the context at that address. ``dec_last`` marks the TTI's
 last beat. A TTI of one beat is legal.
 
-``dec_ready`` is low while the core is in reset. It can fall at any time that
+``dec_ready`` is low while the core is in reset. ``dec_ready`` is high whenever
+the pipeline's two-beat input buffer has room, so it is high on an idle
+pipeline out of reset. It can fall at any time that
 the pipeline is not able to take a beat, such as while the context of the
 TTI is fetched, while the half that the TTI will fill is still being sent, or
 while the gather is full. The rates are given in the specification.
@@ -225,9 +227,10 @@ complement. Beat b of a TTI carries its chips 8b to 8b + 7.
 
 ``can_valid`` stays high from a TTI's first beat to its last. With
 ``can_ready`` high the TTI takes 960 consecutive clk_quarter cycles. After a
-TTI's last beat ``can_valid`` falls. When the next TTI is already waiting, it
-stays low for about 10 to 14 clk_quarter cycles while the spreader copies the
-next descriptor and fills its read queues. The canceller can still count 960
+TTI's last beat ``can_valid`` falls. When the next TTI is already written, it
+stays low for 9 to 12 clk_quarter cycles (12 for 2xSF2+2xSF4, 9 for the other
+code sets) while the spreader copies the next descriptor and fills its read
+queues. The canceller can still count 960
 beats to find the TTI boundary. ``can_tag`` holds the output tag from the TTI's
 channel word on all of its beats, or from revision 1 the tag 0 when the TTI
 is flagged. A pipeline sends its TTIs in the order in which their last beats were
@@ -262,8 +265,11 @@ from the synchronizer stages and are not guaranteed. The slave has no time-out.
 While the core stays ready, an access ends when its acknowledge arrives, and
 pipeline fetches delay a context access by at most one clk_core cycle each.
 
-While ``STATUS.core_ready`` is 0, a core-side access gets the two-cycle ERROR
-response, a write is discarded and nothing is read.
+While the core is in reset, or not yet ready after a core reset
+(``STATUS.core_ready`` 0), a core-side access gets one or more wait states and
+then the two-cycle ERROR response, a write is discarded and nothing is read.
+In the four hclk cycles after ``hresetn`` rises, ``core_ready`` reads 0 while
+the core runs, and a core-side access waits and then completes.
 
 Address map
 -----------
@@ -342,7 +348,10 @@ Registers
      - 0
    * - TTI_COUNT p
      - [15:0]
-     - TTIs ended on pipeline p (``dec_last`` accepted), wrapping.
+     - TTIs ended on pipeline p, wrapping. A TTI is counted, and
+       PIPE_STATUS shows it, when the pipeline takes its last beat from its
+       input buffer. That can be long after ``dec_last`` is accepted while
+       the TTI waits for a free half.
    * -
      - [31:16]
      - TTIs flagged long, short or bad context on pipeline p, wrapping. A TTI
@@ -372,7 +381,9 @@ The word of context ``ctx`` (0 to 255) in memory ``mem`` is at:
 ``mem`` is 0 for the rate-matching words, 1 for the channel words and 2 for the
 long-code words. ``hi`` = 0 reaches bits [31:0] and ``hi`` = 1 bits [63:32]. A
 write changes only the addressed half. Reserved bits are stored and read back,
-and the block ignores them. The contents survive both resets.
+and the block ignores them. The contents survive both resets. Shift mode can
+change any word, so software writes every context again after a scan
+session.
 
 .. list-table:: Rate-matching word
    :header-rows: 1
@@ -484,7 +495,10 @@ Where requests meet
        context only while no TTI with its tag can start.
    * - A context write during a TTI that uses it.
      - The TTI is not affected, because its pipeline copied the context at the
-       fetch. The next TTI with that tag uses the new words.
+       fetch. The next TTI with that tag uses the new words. A write that
+       starts after the TTI's third beat has been accepted, or for a TTI of
+       one or two beats after its first chips have left, does not affect it,
+       because the fetch comes before either.
    * - An AHB read of TTI_COUNT or PIPE_STATUS while a TTI ends.
      - The order is free. The read returns the value before or after the TTI,
        never a mix.
@@ -493,10 +507,14 @@ Where requests meet
        and ``dec_ready`` falls meanwhile.
    * - An AHB transfer while ``hresetn`` is low.
      - Not accepted. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
-   * - A core-side AHB transfer while the core is in reset or
-       ``STATUS.core_ready`` is still 0.
-     - Two-cycle ERROR, the write is discarded. Registers on the hclk side
-       answer normally.
+   * - A core-side AHB transfer while the core is in reset, or not yet
+       ready after a core reset.
+     - One or more wait states, then the two-cycle ERROR, and the write is
+       discarded. Registers on the hclk side answer normally.
+       ``core_ready`` falls within about four hclk cycles of the assertion
+       of ``rst_core_n``, so after a short pulse it can still read 1 just
+       after the release. Software polls it from four hclk cycles after the
+       release.
    * - A core-side transfer is pending when ``rst_core_n`` is asserted.
      - It ends with ERROR, or with OKAY if it had completed before the reset
        reached the core side. A write that ends with OKAY took effect.
@@ -535,7 +553,8 @@ No port accepts a transfer while the logic behind it is in reset.
        handshake, the clock phase.
      - Context memory contents, every hclk register.
      - ``dec_ready``, ``can_valid`` and ``can_phase`` low. Core-side AHB
-       accesses get ERROR. ``STATUS.core_ready`` reads 0.
+       accesses get ERROR. ``STATUS.core_ready`` falls within about four
+       hclk cycles of the assertion and reads 0 from then on.
    * - ``hresetn``
      - The AHB slave and its pending request.
      - Pipelines, TTIs in flight, counters, context memories.
@@ -555,8 +574,8 @@ at edge 6, after two edges in the reset synchronizer and four in the divider.
 canceller that shares ``rst_core_n`` can start its own clk_quarter there.
 
 An ``hresetn`` alone leaves the pipelines running. For four hclk cycles after
-its release the slave reads the acknowledge as high, and then it waits until
-the acknowledge it sees is low. A core-side access in that time waits with
+its release the slave reads both acknowledge lines as high, and then it waits
+until both lines it sees are low. A core-side access in that time waits with
 ``ahb_hreadyout`` low before its request is raised.
 
 Integration notes

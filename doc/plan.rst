@@ -551,15 +551,17 @@ limited. These are long-run rates, and the cycles in which ``dec_ready`` is
 low are not specified.
 
 The spreader sends a TTI in 960 clk_quarter cycles (3,840 clk_core cycles) when
-``can_ready`` stays high. Between two TTIs it needs about 10 to 14 clk_quarter
-cycles to copy the next descriptor and fill its read queues. A pipeline
+``can_ready`` stays high. Between two TTIs, with the next TTI already written,
+it holds 9 to 12 clk_quarter cycles at the ports (12 for 2xSF2+2xSF4, 9 for the
+other code sets) to copy the next descriptor and fill its read queues. A pipeline
 therefore takes in at most one TTI per about 975 clk_quarter cycles (3,900
 clk_core cycles) in the long run, whatever the TTI's length.
 
 A Cat-6 TTI (2xSF2+2xSF4, S = 11,520, 34,560 coded bits, RV 0) is 5,760 beats
 and is punctured to its 11,520 systematic bits, 2 symbols a cycle. It must
 enter in at most 5,800 clk_core cycles, measured from the last beat of the
-previous TTI. The cycles on top of the beats are spent before the TTI's first
+previous TTI, or, for a TTI with no previous one, from the cycle in which its
+first beat is offered. The cycles on top of the beats are spent before the TTI's first
 beat is rate matched.
 
 =====================================================  ======
@@ -724,27 +726,40 @@ hclk crossing
 
 hclk is asynchronous to the core clocks. The only crossings are:
 
-* the request and acknowledge of the four-phase AHB handshake, through a
-  2-flop synchronizer into clk_core and a 4-flop synchronizer into hclk,
-* the address, write flag and write data, held in hclk registers while the
-  request is high, and the read data, held in a clk_core register while the
-  acknowledge is high,
+* the request of the four-phase AHB handshake, through a 2-flop synchronizer
+  into clk_core, and its two acknowledge lines, through a 4-flop synchronizer
+  each into hclk,
+* the address, write flag, write data and request tag, held in hclk registers
+  while the request is high, and the read data, held in a clk_core register
+  while an acknowledge line is high,
 * the core readiness level ``core_alive``, through a 2-flop synchronizer into
   hclk as ``core_ready``.
 
-The acknowledge synchronizer is two flops longer than the readiness one, so a
-core reset is seen on the hclk side as readiness lost before the cleared
-acknowledge arrives. The held buses are constrained with a maximum delay of one
-clk_core period (6.51 ns) in both directions. They settle long before the
+Each request carries a one-bit tag, the other value than the request before
+it. The core raises the acknowledge line of the tag that it served, and lowers
+it once it sees the request low. The hclk side raises a request only once both
+lines read low, and completes the access only on its own tag's line. An
+acknowledge that the core raises for a request that the hclk side no longer
+holds (one abandoned on lost readiness, or cut short by ``hresetn``) is on the
+other line, so it never completes the next access. The tag register has no
+reset and keeps its value through ``hresetn``, like the other held fields.
+
+The acknowledge synchronizers are two flops longer than the readiness one, so
+a core reset is seen on the hclk side as readiness lost before a cleared
+acknowledge arrives. The held buses are constrained with a maximum delay of
+one clk_core period (6.51 ns) in both directions. They settle long before the
 qualifying synchronizer delivers. Synchronizers use the ``sbr_sync`` wrapper,
 and nothing else crosses between hclk and the core.
 
-Both hclk synchronizers clear to 0 on ``hresetn``. The core may still hold the
-acknowledge of an access that ``hresetn`` cut short, so the slave reads the
-acknowledge as high for four hclk cycles after the release, until all four
-stages have sampled the real line. The request synchronizer into clk_core has
-no reset. After a core reset it still shows the live request, and
-``core_alive`` rises only once it has seen the request low.
+The hclk synchronizers clear to 0 on ``hresetn``. The core may still hold the
+acknowledge of an access that ``hresetn`` cut short, so the slave reads both
+lines as high for four hclk cycles after the release, until all four stages
+have sampled the real lines. The request synchronizer into clk_core has no
+reset. After a core reset ``core_alive`` rises only once the request is seen
+low in a sample taken from the second clk_core edge out of reset on. The
+synchronizer lags the line by two edges, so a request raised while the core
+was in reset still shows then, and the core never serves it: the hclk side
+ends it with ERROR once ``core_ready`` falls.
 
 Clock gating
 ------------
@@ -872,8 +887,9 @@ pipeline units.
      - load every cycle
    * - AHB block
      - ``state``, ``ahb_hreadyout``, ``ahb_hresp``, ``request``,
-       ``settle_count`` (8 bits); ``core_alive``, ``busy``, ``withdrawn``,
-       ``acknowledge`` (4 bits); the three synchronizers (8 bits)
+       ``settle_count`` (8 bits); ``core_alive``, ``alive_count``, ``busy``,
+       ``withdrawn``, ``served_tag``, ``acknowledge`` (8 bits); the four
+       synchronizers (12 bits)
      - banks under 8 bits; synchronizers
 
 At two pipelines the gating check counts 377 gates over 14,980 of the 15,038
