@@ -71,6 +71,16 @@ cross-domain-fails:
 	  echo "cross-domain report passed an SDC with a false path between clk_half and clk_quarter"; exit 1; fi
 	grep 'clk_half -> clk_quarter: the design has paths, but none is timed for setup' $(DAMAGED_CHECK_DIR)/cross_domain.log
 
+# CLOCK LATENCY
+# The figure that the port delays count from, for the integration notes: each clock's mean register
+# latency midway between early and late, and the register nearest it, at the slow and fast corners.
+clock-latency:
+	$(call require,$(CHECK_DEF))
+	mkdir -p $(CHECK_DIR)
+	$(call timing_run,clock_latency,slow,propagated,$(CHECK_SDC),$(CHECK_DIR)/clock_latency_slow.tsv)
+	$(call timing_run,clock_latency,fast,propagated,$(CHECK_SDC),$(CHECK_DIR)/clock_latency_fast.tsv)
+	cat $(CHECK_DIR)/clock_latency_slow.tsv $(CHECK_DIR)/clock_latency_fast.tsv
+
 # CLOCK ARRIVAL
 clock-arrival:
 	$(call require,$(CHECK_DEF))
@@ -285,5 +295,5 @@ checks: bench-mixed-5 bench-revision-1
 checks-fails: cross-domain-fails clock-arrival-fails power-breakdown-fails targets-fails scan-shift-fails reset-x-fails gating-fails scan-enable-fails \
   gate-clones-fails
 
-.PHONY: scan-enable scan-enable-fails cross-domain cross-domain-fails clock-arrival clock-arrival-fails power-breakdown power-breakdown-fails power-estimate power-whole-run targets targets-fails \
+.PHONY: clock-latency scan-enable scan-enable-fails cross-domain cross-domain-fails clock-arrival clock-arrival-fails power-breakdown power-breakdown-fails power-estimate power-whole-run targets targets-fails \
   scan-shift scan-shift-fails reset-x reset-x-fails trunk-stages gate-clones-fails checks checks-fails
