@@ -18,6 +18,55 @@ foreach inst [$block getInsts] {
 # Repairs read the extracted wires and estimate only the nets that they change.
 global_route -start_incremental
 
+# LATE SINKS
+# Registers whose clock arrives later than the limit get each repeater of their leaf tree, from the
+# register up to its tap and through bank gates, one size larger, once. The spread across the ratio
+# domains counts from the earliest macro pins, which sign-off's extraction reads earlier than the
+# flow's, so the latest registers are pulled in here rather than the macro pins delayed.
+if {$eco_late_sink_limit > 0.0} {
+  set grown [dict create]
+  set late 0
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival <= $eco_late_sink_limit} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr late
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [regexp {^(clk_(core|half|quarter)|hclk)_(tap|trunk|pad)} [$driver getName]]} {
+        break
+      }
+      if {[is_repeater $driver]} {
+        dict set grown [$driver getName] $driver
+      } elseif {![is_bank_gate $driver]} {
+        break
+      }
+      set net [[repeater_input $driver] getNet]
+    }
+  }
+  set db [ord::get_db]
+  set resized 0
+  foreach driver [dict values $grown] {
+    set index [lsearch $tree_leaf_cells [[$driver getMaster] getName]]
+    if {$index >= 0 && $index < [llength $tree_leaf_cells] - 1} {
+      $driver swapMaster [$db findMaster [lindex $tree_leaf_cells [expr {$index + 1}]]]
+      incr resized
+    }
+  }
+  puts "eco late sinks: $late registers past $eco_late_sink_limit ns, $resized of [dict size $grown] leaf repeaters one size larger"
+}
+
 # TAP BALANCE
 # The tree stage balances the taps on global routes, which read the long trunk runs slower than
 # extraction does. Taps that are early on the extracted wires get pad buffers in front here,
