@@ -50,57 +50,63 @@ block.
 Insertion delay
 ---------------
 
-The port budgets count from the mean clock arrival at the block's registers,
-so the decoder, the canceller and the AHB fabric must be built to the same
-insertion delay at their port registers. A neighbour that arrives earlier or
-later takes the difference out of its own share of the port budget.
+The port delays of each clock domain count from one reference, the one that
+the constraints use: the register nearest the mean of all the domain's
+register clock latencies, each latency taken midway between the early and
+the late arrival, with the constraints' derates, on sign-off's extracted
+parasitics, at each corner. The decoder, the canceller and the AHB fabric are
+built to the same latency at their port registers. A neighbour that arrives
+earlier or later takes the difference out of its own share of the port
+budget.
 
-The figures below are the late rising arrival from each clock pin at the slow
-corner, with the 5% late derate, on sign-off's extracted parasitics, from
-``make clock-arrival`` (run record "Closing the gated layout", section Project
-checks).
-
-.. list-table:: Clock arrival, slow corner, run closure-c7-outline
+.. list-table:: Clock latency of the port delays' reference (ns), ``make clock-latency``
    :header-rows: 1
 
    * - Domain
-     - Registers
-     - Min (ns)
-     - Mean (ns)
-     - Max (ns)
+     - Registers (``sbr``)
+     - ``sbr`` slow
+     - ``sbr`` fast
+     - ``sbr3`` slow
+     - ``sbr3`` fast
      - Neighbour that matches it
    * - clk_core
-     - 13,392
-     - 2.513
-     - 2.681
-     - 2.831
+     - 13,396
+     - 2.486
+     - 1.095
+     - 2.575
+     - 1.189
      - decoder engines
    * - clk_half
      - 508
-     - 2.564
-     - 2.705
-     - 2.804
+     - 2.462
+     - 1.066
+     - 2.547
+     - 1.149
      - none, internal
    * - clk_quarter
      - 1,606
-     - 2.470
-     - 2.701
-     - 2.982
+     - 2.418
+     - 1.073
+     - 2.542
+     - 1.160
      - canceller
    * - hclk
-     - 91
-     - 2.661
-     - 2.671
-     - 2.676
+     - 96
+     - 2.400
+     - 0.996
+     - 2.508
+     - 1.041
      - AHB fabric
 
-The constraints take the midpoint of the early and late arrival as the
-reference. Sign-off's mean over the port registers at the slow corner is
-2.516 ns for ``clk_core`` and ``hclk`` and 2.539 ns for ``clk_quarter``, and
-1.13 to 1.15 ns at the fast corner (clocks check of the same run). The macro
-clock pins sit 0.1 to 0.25 ns ahead of the registers to help their hold, and
-they take no part in the port budgets. The latest ``clk_quarter`` register is
-within 0.02 ns of the 3.0 ns insertion limit.
+The figures are of the layouts of the record runs ``signoff-crossing-sbr``
+(commit 033e860) and ``signoff-crossing-sbr3`` (commit b051218), on
+sign-off's extracted parasitics of those layouts. The late arrival alone, which the
+3.0 ns insertion limit and the 0.6 ns skew limit judge (``make
+clock-arrival``), is higher: the mean at the registers is 2.52 to 2.61 ns on
+``sbr`` and 2.63 to 2.70 ns on ``sbr3`` at the slow corner, and the latest
+register is at 2.870 and 2.937 ns. The macro clock pins sit 0.1 to
+0.25 ns ahead of the registers to help their hold, and they take no part in
+the port budgets.
 
 Canceller clock phase
 ---------------------
@@ -247,7 +253,7 @@ The block has full scan with 16 chains, each from ``scan_in[i]`` to
 is needed. The chains are shared among the four trees in proportion to their
 flop counts, and the stitching keeps the ``hclk`` flops in chain 15 alone.
 
-.. list-table:: Chains of the layout of run closure-c7-outline
+.. list-table:: Chains of the layout of run signoff-crossing-sbr
    :header-rows: 1
 
    * - Chains
@@ -256,7 +262,7 @@ flop counts, and the stitching keeps the ``hclk`` flops in chain 15 alone.
      - Shifted by the pin
    * - 0 to 11
      - clk_core
-     - 1,116
+     - 1,116 or 1,117
      - ``clk_core``
    * - 12
      - clk_half
@@ -268,10 +274,10 @@ flop counts, and the stitching keeps the ``hclk`` flops in chain 15 alone.
      - ``clk_core``
    * - 15
      - hclk
-     - 91
+     - 96
      - ``hclk``
 
-The flop counts follow from the register counts in the clock arrival table
+The flop counts follow from the register counts in the clock latency table
 above, and the chain numbers are those of the stitching of that layout.
 
 The derivative ``sbr3`` keeps the 16 chains and their trees. Its chains hold

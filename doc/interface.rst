@@ -581,10 +581,15 @@ until both lines it sees are low. A core-side access in that time waits with
 Integration notes
 =================
 
-* The clock and reset pins sit at the north centre. The block's trees are
-  built to 2.4 ns of insertion delay at the slow corner, and the decoder and
-  canceller are built to the same latency. Port delays count from the mean
-  clock arrival at the port registers.
+* The clock and reset pins sit at the north centre. Port delays count from
+  each domain's reference register, the one nearest the mean of all its
+  registers' clock latencies, each taken midway between early and late
+  arrival, as the constraints set them. At the slow corner that latency is
+  2.486 ns for clk_core, 2.418 ns for clk_quarter and 2.400 ns for hclk on
+  ``sbr``, and 2.575, 2.542 and 2.508 ns on
+  ``sbr3`` (integration notes, section Insertion delay, with the fast corner
+  and the runs). The decoder, the canceller and the AHB fabric are built to
+  the same latency at their port registers.
 * The canceller's ports are on clk_quarter, which the block makes from
   clk_core. The canceller makes its clk_quarter from clk_core and aligns
   it with ``can_phase``. When a flop on clk_core samples ``can_phase`` high,
