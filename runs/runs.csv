@@ -83,3 +83,11 @@ signoff-2.0-first,2026-12-24,4c96792,signoff,0.428,0,0.068,,0,
 signoff-2.0-sbr3,2026-12-24,4c96792,signoff,0.135,0,0.064,,0,
 signoff-2.0-sbr,2026-12-24,4c96792,signoff,0.428,0,0.068,,0,
 ci-2.0,2026-12-24,f0c468f,ci,,,,0,0,
+sbr-bench29,2026-12-25,fab6c2d,bench,,,,,,
+sbr-route-timing,2026-12-25,3aff938,signoff,0.311,0,0.070,,,
+sbr3-route-timing,2026-12-25,3aff938,signoff,0.162,0,0.064,,,
+signoff-crossing-first-sbr,2026-12-25,b051218,signoff,0.311,0,0.070,,0,
+signoff-crossing-sbr3,2026-12-25,b051218,signoff,0.162,0,0.064,,0,
+signoff-crossing-sbr,2026-12-25,033e860,signoff,0.311,0,0.070,,0,
+sbr-whole-run-crossing,2026-12-25,033e860,power,,,,,,
+sbr3-whole-run-crossing,2026-12-25,b051218,power,,,,,,

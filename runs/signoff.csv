@@ -1,34 +1,34 @@
 name,figure,value
 sbr,bench_tti_in_cycles,5784
 sbr,bench_tti_out_cycles,960
-sbr,cell_area_um2,1.87072e+06
+sbr,cell_area_um2,1.85e+06
 sbr,core_area_um2,5.97507e+06
 sbr,die_area_um2,6.06666e+06
-sbr,excepted_endpoints,242
+sbr,excepted_endpoints,248
 sbr,exceptions,16
-sbr,hold_slack_ns,0.067851
+sbr,hold_slack_ns,0.070001
 sbr,max_delays_ns,6.5104
 sbr,period_ns,6.5104
-sbr,power_mw,38.0509
-sbr,setup_slack_ns,0.427558
-sbr,synth_cells,85511
-sbr,timed_endpoints,69272
-sbr,wire_length_um,7.4428e+06
+sbr,power_mw,37.9852
+sbr,setup_slack_ns,0.310622
+sbr,synth_cells,87011
+sbr,timed_endpoints,69180
+sbr,wire_length_um,7.40149e+06
 sbr3,bench_tti_in_cycles,5785
 sbr3,bench_tti_out_cycles,960
-sbr3,cell_area_um2,2.80644e+06
+sbr3,cell_area_um2,2.83402e+06
 sbr3,core_area_um2,8.80647e+06
 sbr3,die_area_um2,8.91759e+06
-sbr3,excepted_endpoints,246
+sbr3,excepted_endpoints,250
 sbr3,exceptions,16
-sbr3,hold_slack_ns,0.063533
+sbr3,hold_slack_ns,0.064037
 sbr3,max_delays_ns,6.5104
 sbr3,period_ns,6.5104
-sbr3,power_mw,58.3501
-sbr3,setup_slack_ns,0.135477
-sbr3,synth_cells,127415
-sbr3,timed_endpoints,102692
-sbr3,wire_length_um,1.16807e+07
+sbr3,power_mw,59.8117
+sbr3,setup_slack_ns,0.161964
+sbr3,synth_cells,127595
+sbr3,timed_endpoints,102736
+sbr3,wire_length_um,1.1965e+07
 sbr3-eco1,bench_tti_in_cycles,5785
 sbr3-eco1,bench_tti_out_cycles,960
 sbr3-eco1,cell_area_um2,2.91863e+06
