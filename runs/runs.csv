@@ -91,3 +91,4 @@ signoff-crossing-sbr3,2026-12-25,b051218,signoff,0.162,0,0.064,,0,
 signoff-crossing-sbr,2026-12-25,033e860,signoff,0.311,0,0.070,,0,
 sbr-whole-run-crossing,2026-12-25,033e860,power,,,,,,
 sbr3-whole-run-crossing,2026-12-25,b051218,power,,,,,,
+ci-2.1,2026-12-25,0c6f98a,ci,,,,0,0,
