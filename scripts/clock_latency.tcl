@@ -6,7 +6,7 @@ proc stop {message} {
 
 # The clock latency that the constraints' port delays count from: for each clock, the mean of
 # its registers' latencies midway between early and late, and the register nearest that mean,
-# which the constraints take as the reference pin. Both come from sign-off's SDC helper that
+# which the constraints take as the reference pin. Both come from sign-off's SDC procedures that
 # the constraints source, with the clocks propagated.
 source [file join [file dirname [info script]] timing_session.tcl]
 if {![info exists ::env(OUT)] || $::env(OUT) eq ""} {
@@ -19,7 +19,7 @@ if {$::env(CLOCKS) ne "propagated"} {
   stop "clock latency needs propagated clocks, and CLOCKS is $::env(CLOCKS)"
 }
 if {[info commands mean_clock_arrival] eq "" || [info commands at_mean_arrival] eq ""} {
-  stop "the SDC did not load the helper that sets the port delays' reference"
+  stop "the SDC did not load the procedures that set the port delays' reference"
 }
 set_propagated_clock [all_clocks]
 
