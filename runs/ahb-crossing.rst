@@ -187,3 +187,106 @@ Power over the whole workload run (``make power-whole-run`` in each record
 run's clone, a figure for comparison with 1.x): ``sbr`` 28.699 mW
 (``sbr-whole-run-crossing``, 28.653 on 4c96792), ``sbr3`` 44.922 mW
 (``sbr3-whole-run-crossing``, 44.044 on 4c96792).
+
+Excerpts of the record runs
+---------------------------
+
+The verdict lines of each run's log, in the order printed, cut at 110 characters.
+The lock line is shortened to its verdict.
+
+``signoff-crossing-sbr``::
+
+  N/A   lock         (no lock in the clone)
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      3 of 3 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 14 s
+  PASS  placement    3 of 3 items passed, 37 s
+  PASS  structure    7 of 7 items passed, 59 s
+  PASS  grid         7 of 7 items passed, 88 s
+  PASS  antenna      1 of 1 items passed, 97 s
+  PASS  crossings    8 of 8 items passed, 123 s
+  PASS  equiv        6 of 6 items passed, 160 s
+  PASS  parasitics   3 of 3 items passed, 234 s
+  PASS  electrical   19 of 19 items passed, 235 s
+  PASS  corners      12 of 12 items passed, 238 s
+  PASS  slack        42 of 42 items passed, 238 s
+  PASS  constrained  19 of 19 items passed, 622 s
+  PASS  clocks       22 of 22 items passed, 622 s
+  PASS  exceptions   3 of 3 items passed, 622 s
+  PASS  sdc          21 of 21 items passed, 622 s
+  PASS  bench        16 of 16 items passed, 634 s
+  PASS  rtl          6 of 6 items passed, 723 s
+  PASS  coverage     3 of 3 items passed, 755 s
+  PASS  macros       11 of 11 items passed, 863 s
+  PASS  gatesim      24 of 24 items passed, 1029 s
+  PASS  routing      6 of 6 items passed, 1084 s
+  PASS  drc          3 of 3 items passed, 1115 s
+  PASS  lvs          11 of 11 items passed, 1157 s
+  PASS  power        4 of 4 items passed, 1169 s
+  PASS  mutants      2 of 2 items passed, 1227 s
+  PASS  ir           2 of 2 items passed, 1324 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 964 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_tti_in_cycles=5784 bench_tti_out_cycles=960 synth_cells=87011 die_area_um2=6.0667e+06 core_ar
+  SIGNOFF PASS sbr: 30 passed; not applicable: lock, frozen, levels, record
+  cross-domain report: pass
+  clock arrival report: pass
+  MODEL CHECK PASS: every timed port within 40 ps of the flat block
+
+``signoff-crossing-sbr3``::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         (no lock in the clone)
+  PASS  rebuilt      3 of 3 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 22 s
+  PASS  placement    3 of 3 items passed, 61 s
+  PASS  structure    7 of 7 items passed, 98 s
+  PASS  antenna      1 of 1 items passed, 147 s
+  PASS  grid         7 of 7 items passed, 156 s
+  PASS  crossings    8 of 8 items passed, 221 s
+  PASS  equiv        6 of 6 items passed, 487 s
+  PASS  parasitics   3 of 3 items passed, 623 s
+  PASS  electrical   19 of 19 items passed, 623 s
+  PASS  slack        42 of 42 items passed, 659 s
+  PASS  corners      12 of 12 items passed, 670 s
+  PASS  bench        16 of 16 items passed, 774 s
+  PASS  macros       11 of 11 items passed, 889 s
+  PASS  coverage     3 of 3 items passed, 964 s
+  PASS  constrained  19 of 19 items passed, 1099 s
+  PASS  exceptions   3 of 3 items passed, 1099 s
+  PASS  clocks       22 of 22 items passed, 1100 s
+  PASS  sdc          21 of 21 items passed, 1100 s
+  PASS  rtl          6 of 6 items passed, 1143 s
+  PASS  gatesim      24 of 24 items passed, 1227 s
+  PASS  power        4 of 4 items passed, 1274 s
+  PASS  routing      6 of 6 items passed, 1464 s
+  PASS  ir           2 of 2 items passed, 1523 s
+  PASS  mutants      2 of 2 items passed, 1547 s
+  PASS  drc          3 of 3 items passed, 1605 s
+  PASS  lvs          11 of 11 items passed, 1616 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 917 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: bench_tti_in_cycles=5785 bench_tti_out_cycles=960 synth_cells=1.276e+05 die_area_um2=8.9176e+06 cor
+  SIGNOFF PASS sbr3: 30 passed; not applicable: lock, frozen, levels, record
+  cross-domain report: pass
+  clock arrival report: open, 1 misses on the pending list
+  MODEL CHECK PASS: every timed port within 40 ps of the flat block
+
+The first record run of ``sbr`` (b051218), project checks after SIGNOFF PASS::
+
+  FAIL: clock_arrival/skew/ratio_domains spread across the ratio domains 0.602 ns, limit 0.6
+  clock arrival report: 1 targets missed
+  FAIL: targets/skew/ratio_domains 0.602 ns against at most 0.6 ns
+
+Run names in ``runs/runs.csv``: ``sweep-before-sbr`` and ``-sbr3`` (the RTL of
+72f262d with the sweep), ``sweep-after-sbr`` and ``-sbr3`` (3aff938),
+``late-sinks-parasitics-sbr`` (sign-off's parasitics-only run and the clock
+arrival check on the layout of 570fcfe), ``signoff-crossing-first-sbr``,
+``signoff-crossing-sbr``, ``signoff-crossing-sbr3``, the two
+``*-whole-run-crossing`` power runs and ``ci-2.1``.

@@ -92,3 +92,8 @@ signoff-crossing-sbr,2026-12-25,033e860,signoff,0.311,0,0.070,,0,
 sbr-whole-run-crossing,2026-12-25,033e860,power,,,,,,
 sbr3-whole-run-crossing,2026-12-25,b051218,power,,,,,,
 ci-2.1,2026-12-25,0c6f98a,ci,,,,0,0,
+sweep-before-sbr,2026-12-25,72f262d,simulation,,,,,,
+sweep-before-sbr3,2026-12-25,72f262d,simulation,,,,,,
+sweep-after-sbr,2026-12-25,3aff938,simulation,,,,,,
+sweep-after-sbr3,2026-12-25,3aff938,simulation,,,,,,
+late-sinks-parasitics-sbr,2026-12-25,570fcfe,signoff,,,,,,
