@@ -176,8 +176,8 @@ Each reset alone
      - Pipelines, TTIs in flight, counters and context memories.
      - A transfer in the first ``hclk`` cycle is accepted. A core-side access
        waits with ``ahb_hreadyout`` low for at least four ``hclk`` cycles and
-       then completes. In those four cycles ``core_ready`` reads 0 while the
-       core runs.
+       then completes. In the first two of those cycles ``core_ready`` reads
+       0 while the core runs.
 
 A core reset can leave the canceller with fewer than 960 beats of the TTI it
 was receiving, and it must discard that TTI. Both this and the new phase are

@@ -268,8 +268,9 @@ pipeline fetches delay a context access by at most one clk_core cycle each.
 While the core is in reset, or not yet ready after a core reset
 (``STATUS.core_ready`` 0), a core-side access gets one or more wait states and
 then the two-cycle ERROR response, a write is discarded and nothing is read.
-In the four hclk cycles after ``hresetn`` rises, ``core_ready`` reads 0 while
-the core runs, and a core-side access waits and then completes.
+In the first two hclk cycles after ``hresetn`` rises, ``core_ready`` reads 0
+while the core runs. A core-side access in the first four waits and then
+completes.
 
 Address map
 -----------
