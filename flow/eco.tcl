@@ -108,6 +108,71 @@ if {$eco_balance_taps} {
   }
   puts "eco balance: $padded pads"
 }
+# PORT REGISTERS
+# Integration keeps release 1.x's clock latency at the registers that take a functional input port
+# through logic or drive a functional output. For each clock in eco_port_targets, the port
+# registers on one leaf net get pad buffers in front of their clock pins, as many whole pads as fit
+# between their mean arrival and the target, so that no group passes it. The other registers on
+# the net keep their arrival.
+if {[dict size $eco_port_targets] > 0} {
+  set skipped {clk_core hclk rst_core_n hresetn scan_en test_mode scan_in* scan_out*}
+  set inputs {}
+  foreach port [all_inputs] {
+    set functional 1
+    foreach pattern $skipped {
+      if {[string match $pattern [get_full_name $port]]} {
+        set functional 0
+      }
+    }
+    if {$functional} {
+      lappend inputs $port
+    }
+  }
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_out*]
+  set port_cells [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set groups [dict create]
+  foreach name [dict keys $port_cells] {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock==1"] {
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {[llength $clocks] != 1 || ![dict exists $eco_port_targets [lindex $clocks 0]]} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend groups [lindex $clocks 0],[$net getName] $pin
+    }
+  }
+  set padded 0
+  dict for {key pins} $groups {
+    lassign [split $key ,] clock net_name
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set count [expr {int(([dict get $eco_port_targets $clock] - $mean) / $pad_delay_estimate)}]
+    if {$count < 1} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $tree_pad_buffer -load_pins $pins -location $location \
+        -buffer_name ${clock}_port_pad -net_name ${clock}_port_pad
+    }
+    puts [format "eco port registers %s %s: %d at %.3f ns, %d pads" $clock $net_name [llength $pins] $mean $count]
+    incr padded $count
+  }
+  puts "eco port registers: [dict size $port_cells] registers, $padded pads"
+}
 with_test_nets_free {repair_design -slew_margin $slew_margin}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

@@ -151,6 +151,7 @@ set eco_setup_margin 0.1         ;# port paths read up to 0.09 ns later at sign-
 set eco_balance_taps 0            ;# taps stay as the tree stage balanced them on global routes
 set eco_late_sink_limit 0.0      ;# ns of late clock arrival past which a register's leaf tree grows; 0 leaves it
 set pad_delay_estimate 0.10      ;# ns, one pad buffer on extracted wires at the slow corner
+set eco_port_targets {}          ;# clock and mean port-register arrival (ns) that the ECO pads early port registers up to
 set eco_hold_margin 0.05         ;# on extracted wires, where the hold margin of the global routes would only add cells
 
 # DESIGN SETTINGS
