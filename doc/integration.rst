@@ -73,8 +73,8 @@ budget.
      - 13,396
      - 2.486
      - 1.095
-     - 2.575
-     - 1.189
+     - 2.577
+     - 1.190
      - decoder engines
    * - clk_half
      - 508
@@ -95,18 +95,21 @@ budget.
      - 2.400
      - 0.996
      - 2.508
-     - 1.041
+     - 1.042
      - AHB fabric
 
-The figures are of the layouts of the record runs ``signoff-crossing-sbr``
-(commit 033e860) and ``signoff-crossing-sbr3`` (commit b051218), on
-sign-off's extracted parasitics of those layouts. The late arrival alone, which the
-3.0 ns insertion limit and the 0.6 ns skew limit judge (``make
-clock-arrival``), is higher: the mean at the registers is 2.52 to 2.61 ns on
-``sbr`` and 2.63 to 2.70 ns on ``sbr3`` at the slow corner, and the latest
-register is at 2.870 and 2.937 ns. The macro clock pins sit 0.1 to
-0.25 ns ahead of the registers to help their hold, and they take no part in
-the port budgets.
+The figures are of the layouts of commit 033e860 for ``sbr`` (record run
+``signoff-crossing-sbr``) and commit 37bcccd for ``sbr3`` (record run
+``signoff-ports-sbr3``), on sign-off's extracted parasitics of those layouts
+(for ``sbr3``, those of run ``sbr3-ports-route-timing`` on the same final
+DEF). The late arrival alone, which the 3.0 ns insertion limit and the 0.6 ns
+skew limit judge (``make clock-arrival``), is higher: the mean at the
+registers is 2.52 to 2.61 ns on ``sbr`` and 2.63 to 2.71 ns on ``sbr3`` at
+the slow corner, and the latest register is at 2.870 and 2.937 ns. On
+``sbr3`` the clk_core port registers are held to 1.1's mean arrival at them
+and arrive at 2.811 ns on average, 0.23 ns after the reference. The macro
+clock pins sit 0.1 to 0.25 ns ahead of the registers to help their hold, and
+they take no part in the port budgets.
 
 Canceller clock phase
 ---------------------

@@ -587,7 +587,7 @@ Integration notes
   registers' clock latencies, each taken midway between early and late
   arrival, as the constraints set them. At the slow corner that latency is
   2.486 ns for clk_core, 2.418 ns for clk_quarter and 2.400 ns for hclk on
-  ``sbr``, and 2.575, 2.542 and 2.508 ns on
+  ``sbr``, and 2.577, 2.542 and 2.508 ns on
   ``sbr3`` (integration notes, section Insertion delay, with the fast corner
   and the runs). The decoder, the canceller and the AHB fabric are built to
   the same latency at their port registers.

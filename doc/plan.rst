@@ -1746,6 +1746,14 @@ W3 and W4 were not made, so the padding and the logic sizes are those of the
 1.x flow. The run record "Power recovery of revision 2" holds the trials, the
 breakdowns before and after, and the clock figures.
 
+With W1, ``sbr3``'s 280 clk_core port registers, which in 1.1 sat behind taps
+past their target, arrive near the domain's mean, more than 0.15 ns before
+1.1's mean at them. The ECO stage of ``sbr3`` therefore pads them, a group on
+one leaf net at a time, with as many whole pads as fit below 1.1's mean of
+2.826 ns, and the other registers of each leaf net keep their arrival. On
+sign-off's parasitics they then arrive at 2.811 ns on average. The run record
+"The clk_core port registers of sbr3" holds the runs.
+
 
 Risks
 =====

@@ -97,3 +97,8 @@ sweep-before-sbr3,2026-12-25,72f262d,simulation,,,,,,
 sweep-after-sbr,2026-12-25,3aff938,simulation,,,,,,
 sweep-after-sbr3,2026-12-25,3aff938,simulation,,,,,,
 late-sinks-parasitics-sbr,2026-12-25,570fcfe,signoff,,,,,,
+sbr3-ports-flow-before,2026-12-25,b051218,eco,0.114,0,0.063,,,
+sbr3-ports-flow-after,2026-12-25,37bcccd,eco,0.114,0,0.063,,0,5491969
+sbr3-ports-route-timing,2026-12-25,37bcccd,signoff,0.162,0,0.064,,,
+signoff-ports-sbr3,2026-12-25,b127629,signoff,0.162,0,0.064,,0,
+sbr3-whole-run-ports,2026-12-25,b127629,power,,,,,,

@@ -16,19 +16,19 @@ sbr,timed_endpoints,69180
 sbr,wire_length_um,7.40149e+06
 sbr3,bench_tti_in_cycles,5785
 sbr3,bench_tti_out_cycles,960
-sbr3,cell_area_um2,2.83402e+06
+sbr3,cell_area_um2,2.83492e+06
 sbr3,core_area_um2,8.80647e+06
 sbr3,die_area_um2,8.91759e+06
 sbr3,excepted_endpoints,250
 sbr3,exceptions,16
-sbr3,hold_slack_ns,0.064037
+sbr3,hold_slack_ns,0.064057
 sbr3,max_delays_ns,6.5104
 sbr3,period_ns,6.5104
-sbr3,power_mw,59.8117
-sbr3,setup_slack_ns,0.161964
+sbr3,power_mw,59.9696
+sbr3,setup_slack_ns,0.161864
 sbr3,synth_cells,127595
 sbr3,timed_endpoints,102736
-sbr3,wire_length_um,1.1965e+07
+sbr3,wire_length_um,1.19647e+07
 sbr3-eco1,bench_tti_in_cycles,5785
 sbr3-eco1,bench_tti_out_cycles,960
 sbr3-eco1,cell_area_um2,2.91863e+06
