@@ -204,3 +204,10 @@ verdict::
   SCAN ENABLE PASS
   spare check: passed
   MODEL CHECK PASS: every timed port within 40 ps of the flat block
+
+CI
+--
+
+``.ci/run`` on a clean clone of cd04ea8 with an empty HOME (run ``ci-2.2``)
+exited 0 after 1,746 s (29.1 minutes). Its builds gave the same final DEFs
+as above (``sbr`` 84ef19b9..., ``sbr3`` 89b2971f...).

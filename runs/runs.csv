@@ -102,3 +102,4 @@ sbr3-ports-flow-after,2026-12-25,37bcccd,eco,0.114,0,0.063,,0,5491969
 sbr3-ports-route-timing,2026-12-25,37bcccd,signoff,0.162,0,0.064,,,
 signoff-ports-sbr3,2026-12-25,b127629,signoff,0.162,0,0.064,,0,
 sbr3-whole-run-ports,2026-12-25,b127629,power,,,,,,
+ci-2.2,2026-12-25,cd04ea8,ci,,,,0,0,
