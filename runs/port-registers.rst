@@ -149,8 +149,12 @@ corner (model 0.291 ns, flat 0.264 ns) and 28 ps pessimistic for setup at
 the slow corner, and three more ``dec_llr`` bits by 16 to 23 ps. The record
 of the layout of b051218 names ``can_ready`` as the worst port there too, but
 its per-port figures were not kept, so whether the padding moved these four
-bits is not shown. All are within the check's 40 ps, and the cause was not
-traced.
+bits is not shown. All are within the check's 40 ps. ``dec_llr[72]`` feeds
+two ingest entries of pipeline 2, ``entry[0][0]`` and ``entry[1][0]``, on
+different leaf nets. Their clocks are 69 ps apart at the slow corner and
+24 ps at the fast one on sign-off's parasitics; on the flow's extraction they
+were 33 ps apart before the padding and 69 ps after it. That the model's
+difference comes from this spread is likely but was not shown.
 
 The verdict lines of the run's log and of the project checks after it, in the
 order printed, cut at 110 characters. The lock line is shortened to its
